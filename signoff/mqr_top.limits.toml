@@ -61,7 +61,6 @@ output_ns = [0.0, 2.0]
 
 [power.macro_mw]
 fakeram_256x128 = 6.0
-fakeram_256x64 = 4.0
 
 [[goal]]
 figure = "bench_legs_per_cycle"
@@ -74,3 +73,7 @@ max = 12
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 140500

@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeram_256x128 = 6.0
 fakeram_256x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 20400
