@@ -83,24 +83,47 @@ module mqr_band
     end
   end
 
-  // REQUEST VALIDS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_dsp_valid <= '0;
-      slice_fil_valid <= '0;
-      slice_cfg_req_valid <= '0;
-    end else begin
-      slice_dsp_valid <= dsp_valid;
-      slice_fil_valid <= fil_valid;
-      slice_cfg_req_valid <= cfg_valid;
-    end
+  // BAND CLOCKS
+  // Each slice's band registers share the enable of the slice's own gate, so
+  // they run exactly while the slice does.
+  logic [SLICES-1:0] band_clk;
+  logic [SLICES-1:0] gate_enable;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_band_gate
+    mqr_icg u_gate (
+      .clk       (clk),
+      .enable    (gate_enable[slice]),
+      .scan_en   (scan_en),
+      .gated_clk (band_clk[slice])
+    );
   end
 
-  // REQUEST PAYLOADS
-  // Payloads load every cycle and are qualified by the valids, because an
-  // ASAP7 flop has no enable and a hold multiplexer per bit would double the band.
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
+  // REQUESTS AND RETURNS
+  // Payloads load on every band clock and are qualified by the valids.
+  logic [SLICES-1:0] busy;                        // slice busy at the band
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_band
+    always_ff @(posedge band_clk[slice]) begin
+      if (!rst_n) begin
+        slice_dsp_valid[slice] <= 1'b0;
+        slice_fil_valid[slice] <= 1'b0;
+        slice_cfg_req_valid[slice] <= 1'b0;
+        cfg_rsp_valid[slice] <= 1'b0;
+        res_valid[slice] <= 1'b0;
+        dsp_credit[slice] <= 1'b0;
+        fil_credit[slice] <= 1'b0;
+      end else begin
+        slice_dsp_valid[slice] <= dsp_valid[slice];
+        slice_fil_valid[slice] <= fil_valid[slice];
+        slice_cfg_req_valid[slice] <= cfg_valid[slice];
+        cfg_rsp_valid[slice] <= slice_cfg_rsp_valid[slice];
+        res_valid[slice] <= slice_res_valid[slice];
+        dsp_credit[slice] <= slice_dsp_credit[slice];
+        fil_credit[slice] <= slice_fil_credit[slice];
+      end
+    end
+
+    always_ff @(posedge band_clk[slice]) begin
       slice_dsp_row[slice] <= dsp_key[ROW_W:1];
       slice_dsp_bank[slice] <= dsp_key[0];
       slice_dsp_payload[slice] <= dsp_payload;
@@ -113,47 +136,32 @@ module mqr_band
       slice_cfg_req_bank[slice] <= cfg_key[0];
       slice_cfg_req_field[slice] <= cfg_field;
       slice_cfg_req_wdata[slice] <= cfg_wdata;
+      cfg_rsp_rdata[slice] <= slice_cfg_rsp_rdata[slice];
+      res_kind[slice] <= slice_res_kind[slice];
+      res_tag[slice] <= slice_res_tag[slice];
+      res_decision[slice] <= slice_res_decision[slice];
+      res_reason[slice] <= slice_res_reason[slice];
+      res_status[slice] <= slice_res_status[slice];
+      res_key[slice] <= slice_res_key[slice];
+      res_side[slice] <= slice_res_side[slice];
+      res_qty[slice] <= slice_res_qty[slice];
     end
   end
 
-  // RETURN VALIDS
-  logic [SLICES-1:0] busy;                        // slice busy at the band
-
+  // Busy and the end of the clear feed the enables, so they stay on the free clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_rsp_valid <= '0;
-      res_valid <= '0;
-      dsp_credit <= '0;
-      fil_credit <= '0;
       busy <= '0;
       clear_done <= '0;
     end else begin
-      cfg_rsp_valid <= slice_cfg_rsp_valid;
-      res_valid <= slice_res_valid;
-      dsp_credit <= slice_dsp_credit;
-      fil_credit <= slice_fil_credit;
       busy <= slice_busy;
       clear_done <= slice_clear_done;
     end
   end
 
-  // RETURN PAYLOADS
-  always_ff @(posedge clk) begin
-    cfg_rsp_rdata <= slice_cfg_rsp_rdata;
-    res_kind <= slice_res_kind;
-    res_tag <= slice_res_tag;
-    res_decision <= slice_res_decision;
-    res_reason <= slice_res_reason;
-    res_status <= slice_res_status;
-    res_key <= slice_res_key;
-    res_side <= slice_res_side;
-    res_qty <= slice_res_qty;
-  end
-
   // GATE ENABLES
   // The enable also stays on for HOLD_CYCLES after the last request, credit
   // or busy cycle, because busy reaches the band two registers late.
-  logic [SLICES-1:0]      gate_enable;
   logic [SLICES-1:0]      gate_want;
   logic [SLICES-1:0][4:0] hold_count;
 
@@ -230,9 +238,18 @@ module mqr_band
     end
   end
 
+  // A valid that would change at the next edge needs that edge.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_gate_check
     gate_open_while_busy : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       busy[slice] |-> gate_enable[slice]);
+
+    gate_open_for_requests : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      (dsp_valid[slice] || fil_valid[slice] || cfg_valid[slice]
+       || slice_dsp_valid[slice] || slice_fil_valid[slice] || slice_cfg_req_valid[slice]) |-> gate_enable[slice]);
+
+    gate_open_for_returns : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      (slice_cfg_rsp_valid[slice] || slice_res_valid[slice] || slice_dsp_credit[slice] || slice_fil_credit[slice]
+       || cfg_rsp_valid[slice] || res_valid[slice] || dsp_credit[slice] || fil_credit[slice]) |-> gate_enable[slice]);
   end
 `endif
 

@@ -4,6 +4,7 @@ module mqr_dispatch
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           records_ready,
 
   // LEG PORT
@@ -279,8 +280,20 @@ module mqr_dispatch
   end
 
   // DISPATCH REGISTER PAYLOADS
-  // Payloads follow their sources every cycle and are qualified by the valids.
-  always_ff @(posedge clk) begin
+  // Payloads load on any admission and are qualified by the valids.
+  logic payload_clk;
+  logic gate_enable;
+
+  assign gate_enable = leg_accept || fill_accept || cfg_accept;
+
+  mqr_icg u_payload_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk) begin
     dsp_beat <= leg_beat;
     dsp_tag <= {leg_sequence, leg_index, alloc_row};
     event_entry <= leg_sequence[3:0];

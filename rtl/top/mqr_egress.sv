@@ -2,6 +2,7 @@
 module mqr_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // HEADER
   input  logic         header_valid,
@@ -35,12 +36,29 @@ module mqr_egress (
   localparam int ENTRY_DEPTH = 2;
   localparam int ENTRY_W = 132;  // last, index 8, key 11, prices 64, sizes 48
 
+  // CLOCK GATE
+  // Egress runs from a header or a read until its frame has left.
+  logic                             gated_clk;
+  logic                             gate_enable;
+  logic                             meta_valid;
+  logic [$clog2(ENTRY_DEPTH+1)-1:0] entry_count;
+  logic [1:0]                       beat_busy;
+
+  assign gate_enable = !rst_n || header_valid || read_valid || meta_valid || read_data_valid
+                    || (entry_count != '0) || (beat_busy != '0) || mac_valid;
+
+  mqr_icg u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // READ METADATA ALIGNED WITH THE DATA
-  logic       meta_valid;
   logic [7:0] meta_index;
   logic       meta_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       meta_valid <= 1'b0;
     end else begin
@@ -48,7 +66,7 @@ module mqr_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_valid) begin
       meta_index <= 8'(read_row - read_start_row);
       meta_last <= read_last;
@@ -60,7 +78,6 @@ module mqr_egress (
   logic [ENTRY_W-1:0]            entry_in;
   logic                          entry_pop;
   logic [ENTRY_W-1:0]            entry_head;
-  logic [$clog2(ENTRY_DEPTH+1)-1:0] entry_count;
 
   assign entry_push = read_data_valid;
   assign entry_in = {meta_last, meta_index, read_leg[10:0], read_leg[122:11]};
@@ -69,7 +86,7 @@ module mqr_egress (
     .WIDTH (ENTRY_W),
     .DEPTH (ENTRY_DEPTH)
   ) u_entries (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (entry_push),
     .push_data (entry_in),
@@ -102,6 +119,8 @@ module mqr_egress (
 
   beat_state_t beat_state;
   beat_state_t next_state;
+
+  assign beat_busy = beat_state;
   logic        advance;
   logic        next_valid;
   logic        next_sop;
@@ -160,7 +179,7 @@ module mqr_egress (
   assign frame_done = mac_valid && mac_ready && mac_eop;
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       beat_state <= BEAT_IDLE;
       mac_valid <= 1'b0;
@@ -174,7 +193,7 @@ module mqr_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (advance) begin
       mac_data <= next_data;
     end

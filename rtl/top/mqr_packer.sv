@@ -4,6 +4,7 @@ module mqr_packer
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // MESSAGE EVENTS FROM THE DISPATCHER
   input  logic                          event_leg,
@@ -126,6 +127,24 @@ module mqr_packer
   assign read_issue = drain_active && group_hit && read_space;
   assign drain_finish = read_issue && (reads_left == 9'd1);
 
+  // CLOCK GATE
+  // Without an event, a decision, a frame leaving or a drain under way, the
+  // table and the drain hold still. A complete head keeps the clock on until
+  // its header or release is done.
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = !rst_n || (|res_valid) || event_leg || event_open || event_last || event_close_previous
+                    || frame_done || header_take || drain_active || head_complete || read_valid
+                    || rows_free_valid || (entries_released != '0);
+
+  mqr_icg u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // TABLE UPDATES
   logic [OPEN_MESSAGES-1:0] entry_release;
 
@@ -136,7 +155,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
@@ -151,7 +170,7 @@ module mqr_packer
   end
 
   // Two entries can end in one cycle, a message without survivors and a frame that has left.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       entries_released <= '0;
     end else begin
@@ -159,7 +178,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int entry = 0; entry < OPEN_MESSAGES; entry++) begin
       if (event_open && (event_entry == 4'(entry))) begin
         legs[entry] <= 9'd1;
@@ -182,7 +201,7 @@ module mqr_packer
   // SURVIVE BIT UPDATES
   // A row is cleared when it is handed to a new leg, long before its decision
   // can set it, so a set and a clear never meet on one row.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int row = 0; row < RING_ROWS; row++) begin
       if (event_leg && (event_row == 9'(row))) begin
         survive[row] <= 1'b0;
@@ -197,7 +216,7 @@ module mqr_packer
   end
 
   // HEADER REGISTER
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
     end else if (head_start) begin
@@ -207,7 +226,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_start) begin
       header_survivors <= survivors[drain_entry];
       header_legs <= legs[drain_entry];
@@ -217,7 +236,7 @@ module mqr_packer
   end
 
   // DRAIN CONTROL
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       drain_entry <= '0;
       drain_start_row <= '0;
@@ -239,7 +258,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_start) begin
       scan_row <= drain_start_row;
       reads_left <= survivors[drain_entry];
@@ -251,7 +270,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_issue) begin
       read_row <= hit_row;
       read_start_row <= drain_start_row;
@@ -260,7 +279,7 @@ module mqr_packer
   end
 
   // RING ROWS RELEASED
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rows_free_valid <= 1'b0;
     end else begin
@@ -268,7 +287,7 @@ module mqr_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_release || drain_finish) begin
       rows_free_count <= legs[drain_entry];
     end

@@ -4,6 +4,7 @@ module mqr_reject_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // DECISIONS FROM THE BAND
   input  logic [SLICES-1:0]             res_valid,
@@ -38,6 +39,27 @@ module mqr_reject_merge
   localparam int OVER_W = KEY_W + 16;
   localparam int SLOT_COUNT_W = $clog2(STATUS_SLOTS + 1);
 
+  // CLOCK GATE
+  // The merge runs while a word arrives or any FIFO or the output holds one.
+  logic                                 gated_clk;
+  logic                                 gate_enable;
+  logic [SLICES-1:0][SLOT_COUNT_W-1:0]  fifo_count;
+  logic [1:0]                           over_count;
+
+  always_comb begin
+    gate_enable = !rst_n || (|res_valid) || over_length_valid || (over_count != '0) || rej_valid;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      gate_enable = gate_enable || (fifo_count[slice] != '0);
+    end
+  end
+
+  mqr_icg u_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   // COMPACT ENTRIES
   logic [SLICES-1:0]                    band_status;
   logic [SLICES-1:0][ENTRY_W-1:0]       band_entry;
@@ -57,14 +79,13 @@ module mqr_reject_merge
   logic [SLICES-1:0]                    fifo_push;
   logic [SLICES-1:0]                    fifo_pop;
   logic [SLICES-1:0][ENTRY_W-1:0]       fifo_head;
-  logic [SLICES-1:0][SLOT_COUNT_W-1:0]  fifo_count;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice_fifo
     mqr_fifo #(
       .WIDTH (ENTRY_W),
       .DEPTH (STATUS_SLOTS)
     ) u_fifo (
-      .clk       (clk),
+      .clk       (gated_clk),
       .rst_n     (rst_n),
       .push      (fifo_push[slice]),
       .push_data (band_entry[slice]),
@@ -77,13 +98,12 @@ module mqr_reject_merge
   // OVER-LENGTH FIFO
   logic                                 over_pop;
   logic [OVER_W-1:0]                    over_head;
-  logic [1:0]                           over_count;
 
   mqr_fifo #(
     .WIDTH (OVER_W),
     .DEPTH (OVER_DEPTH)
   ) u_over_length_fifo (
-    .clk       (clk),
+    .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (over_length_valid),
     .push_data ({over_length_key, over_length_sequence, over_length_index}),
@@ -156,7 +176,7 @@ module mqr_reject_merge
 
   assign picked = candidate[grant[1:0]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rej_valid <= 1'b0;
       last_grant <= 3'(OVER_SOURCE);
@@ -168,7 +188,7 @@ module mqr_reject_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (load) begin
       rej_source <= grant;
       if (grant == 3'(OVER_SOURCE)) begin

@@ -2,6 +2,7 @@
 module mqr_ring (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // INGRESS WRITES
   input  logic         write_valid,
@@ -45,12 +46,28 @@ module mqr_ring (
     end
   end
 
+  // QUEUE CLOCK
+  // The queues and the read return run while a write, a queued entry or a
+  // read is in flight.
+  logic queue_clk;
+  logic gate_enable;
+
+  assign gate_enable = !rst_n || write_valid || (queue_count[0] != '0) || (queue_count[1] != '0)
+                    || read_valid || read_data_valid;
+
+  mqr_icg u_queue_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
   // WRITE QUEUES
   mqr_fifo #(
     .WIDTH (136),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue_a (
-    .clk       (clk),
+    .clk       (queue_clk),
     .rst_n     (rst_n),
     .push      (queue_push[0]),
     .push_data ({write_row[8:1], write_beat}),
@@ -63,7 +80,7 @@ module mqr_ring (
     .WIDTH (136),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue_b (
-    .clk       (clk),
+    .clk       (queue_clk),
     .rst_n     (rst_n),
     .push      (queue_push[1]),
     .push_data ({write_row[8:1], write_beat}),
@@ -92,7 +109,7 @@ module mqr_ring (
   );
 
   // READ RETURN
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       read_data_valid <= 1'b0;
     end else begin
@@ -100,7 +117,7 @@ module mqr_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (read_valid) begin
       read_buffer <= read_row[0];
     end

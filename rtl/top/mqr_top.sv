@@ -233,6 +233,7 @@ module mqr_top
   mqr_dispatch u_dispatch (
     .clk                  (clk),
     .rst_n                (main_rst_n),
+    .scan_en              (scan_en),
     .records_ready        (records_ready),
     .port_take            (leg_valid && leg_ready),
     .port_first           (leg_data[15]),
@@ -571,6 +572,7 @@ module mqr_top
   mqr_ring u_ring (
     .clk             (clk),
     .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
     .write_valid     (event_leg),
     .write_row       (dsp_tag[8:0]),
     .write_beat      (dsp_beat),
@@ -594,6 +596,7 @@ module mqr_top
   mqr_packer u_packer (
     .clk                  (clk),
     .rst_n                (main_rst_n),
+    .scan_en              (scan_en),
     .event_leg            (event_leg),
     .event_open           (event_open),
     .event_last           (event_last),
@@ -626,6 +629,7 @@ module mqr_top
   mqr_egress u_egress (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .header_valid     (header_valid),
     .header_take      (header_take),
     .header_survivors (header_survivors),
@@ -652,6 +656,7 @@ module mqr_top
   mqr_reject_merge u_reject_merge (
     .clk                  (clk),
     .rst_n                (main_rst_n),
+    .scan_en              (scan_en),
     .res_valid            (band_res_valid),
     .res_kind             (band_res_kind),
     .res_tag              (band_res_tag),
