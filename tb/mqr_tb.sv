@@ -107,9 +107,15 @@ module mqr_tb;
   end
 
   // STIMULUS QUEUES
+  // Header timing of a message closed by a leg
+  localparam int HEADER_UNTIMED = 0;
+  localparam int HEADER_CLEAN = 1;   // egress idle, no contention: the specification's latency
+  localparam int HEADER_LOADED = 2;  // contention allowed, recorded only
+
   typedef struct packed {
     bit         timed;
     int         extra;  // exact decision latency over the lone leg's, -1 unchecked
+    int         header;
     int         gap;
     bit [127:0] data;
   } leg_item_t;
@@ -123,6 +129,7 @@ module mqr_tb;
   fill_item_t fill_queue[$];
   bit leg_timed = 0;
   int leg_extra = -1;
+  int leg_header = HEADER_UNTIMED;
 
   // READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -186,6 +193,41 @@ module mqr_tb;
   longint legs_taken = 0;
   longint quiet_cycles = 0;
 
+  // HEADER TIMING
+  typedef struct packed {
+    longint close_cycle;
+    int     kind;
+  } header_watch_t;
+
+  header_watch_t header_watch[int];  // by sequence number
+  int header_clean_best = -1;
+  int header_clean_worst = -1;
+  int header_clean_count = 0;
+  int header_loaded_worst = -1;
+  int header_loaded_count = 0;
+
+  // Idle run phases, also read by the gate probe
+  localparam int GATES_RUNNING = 0;
+  localparam int GATES_STOPPED = 1;  // drained and settled, no clock gate may open
+  localparam int GATES_RESUMED = 2;  // traffic again, every clock gate must open
+  int gate_phase = GATES_RUNNING;
+
+  // Latency in edges from the leg that closed the message to its first header beat
+  function automatic void header_seen(int sequence_number, longint first_cycle);
+    int latency;
+    if (!header_watch.exists(sequence_number)) return;
+    latency = int'(first_cycle - 1 - header_watch[sequence_number].close_cycle);
+    if (header_watch[sequence_number].kind == HEADER_CLEAN) begin
+      header_clean_count++;
+      if (latency > header_clean_worst) header_clean_worst = latency;
+      if (header_clean_best < 0 || latency < header_clean_best) header_clean_best = latency;
+    end else begin
+      header_loaded_count++;
+      if (latency > header_loaded_worst) header_loaded_worst = latency;
+    end
+    header_watch.delete(sequence_number);
+  endfunction
+
   always @(posedge clk) begin
     real now;
     bit in_reset;
@@ -202,6 +244,7 @@ module mqr_tb;
       if (rst_low_edges == 5) begin
         armed = 1;
         model.reset_main();
+        header_watch.delete();
       end
     end else begin
       if (rst_low_edges > 0) release_cycle = cycle;
@@ -239,8 +282,12 @@ module mqr_tb;
 
     // transfers in
     if (armed && leg_valid && leg_ready === 1'b1) begin
-      void'(model.leg_in(leg_data, now, cycle, leg_timed, leg_extra));
+      mqr_event taken;
+      taken = model.leg_in(leg_data, now, cycle, leg_timed, leg_extra);
       legs_taken++;
+      if (taken.index == 0) header_watch.delete(taken.seq_number);
+      if (leg_header != HEADER_UNTIMED && leg_data[14] && taken.index < MAX_LEGS)
+        header_watch[taken.seq_number] = '{close_cycle: cycle, kind: leg_header};
     end
     if (armed && fill_valid && fill_ready === 1'b1) begin
       model.fill_in(fill_data, now, cycle);
@@ -257,6 +304,7 @@ module mqr_tb;
 
       if (mac_valid === 1'b1 && !mac_waiting) mac_first = cycle;
       if (mac_valid === 1'b1 && mac_ready) model.beat_out(mac_data, mac_sop, mac_eop, now, mac_first);
+      if (mac_valid === 1'b1 && mac_ready && mac_sop === 1'b1) header_seen(int'(mac_data[95:88]), mac_first);
       mac_waiting = mac_valid === 1'b1 && !mac_ready;
     end else begin
       rej_waiting = 0;
@@ -274,6 +322,7 @@ module mqr_tb;
         leg_data <= item.data;
         leg_timed = item.timed;
         leg_extra = item.extra;
+        leg_header = item.header;
       end else begin
         leg_valid <= 0;
         leg_data <= {noise.next(), noise.next()};
@@ -710,12 +759,14 @@ module mqr_tb;
     return data;
   endfunction
 
-  function automatic void send_leg(bit [127:0] data, int gap = 0, bit timed = 0, int extra = -1);
+  function automatic void send_leg(bit [127:0] data, int gap = 0, bit timed = 0, int extra = -1,
+                                   int header = HEADER_UNTIMED);
     leg_item_t item;
     item.data = data;
     item.gap = gap;
     item.timed = timed;
     item.extra = extra;
+    item.header = header;
     leg_queue.push_back(item);
     last_leg[data[10:0]] = data;
   endfunction
@@ -994,6 +1045,8 @@ module mqr_tb;
   endtask
 
   // LATENCY
+  localparam int SLICE_LEG_CREDITS = 6;
+
   task automatic run_latency();
     int exact_sent = 0;
     power_up();
@@ -1046,18 +1099,64 @@ module mqr_tb;
     clk_wait(60);
     expect_figure("legs with an exact decision latency checked", model.decision_exact_checked, exact_sent);
 
-    for (int i = 0; i < 16; i++) begin
-      int count = (i % 4 == 0) ? 1 : rng.range(2, 12);
+    // Headers with egress idle and no contention: distinct keys, no slice past its credits
+    for (int i = 0; i < 32; i++) begin
+      int count;
+      int per_slice[4];
+      bit [10:0] keys[$];
+      count = (i < 8) ? 1 : rng.range(2, 12);
+      per_slice = '{0, 0, 0, 0};
+      keys.delete();
+      while (keys.size() < count) begin
+        int slice;
+        int bank;
+        bit [10:0] key;
+        slice = (i < 8) ? i % 4 : rng.range(0, 3);
+        bank = rng.range(0, 1);
+        key = slice_key(slice, bank);
+        if (per_slice[slice] < SLICE_LEG_CREDITS && !(key inside {keys})) begin
+          keys.push_back(key);
+          per_slice[slice]++;
+        end
+      end
       for (int j = 0; j < count; j++) begin
-        bit [10:0] key = 11'(rng.range(0, 2047));
-        send_leg(cancel_leg(key, j == 0, j == count - 1), 0, j == count - 1);
+        bit [127:0] data;
+        if (j < count - 1 && rng.chance(1, 2)) data = reject_leg(keys[j], j == 0, 0);
+        else data = cancel_leg(keys[j], j == 0, j == count - 1);
+        if (j < count - 1) send_leg(data, (j == 0) ? 60 : 0);
+        else send_leg(data, (j == 0) ? 60 : 0, 1, -1, HEADER_CLEAN);
+      end
+    end
+    wait_legs_sent();
+    clk_wait(60);
+    expect_figure("headers timed with egress idle and no contention", header_clean_count, 32);
+    if (header_clean_best != header_clean_worst)
+      mismatch("header latency with egress idle and no contention", "one value",
+               $sformatf("%0d to %0d", header_clean_best, header_clean_worst));
+
+    // Headers under contention, recorded only: random keys, seven of ten legs in one slice
+    // with the last among them, and every leg in one slice
+    for (int i = 0; i < 16; i++) begin
+      int count;
+      int slice;
+      count = (i % 4 == 0) ? 1 : (i % 4 == 2) ? 10 : rng.range(2, 12);
+      slice = rng.range(0, 3);
+      for (int j = 0; j < count; j++) begin
+        bit [10:0] key;
+        int bank;
+        key = 11'(rng.range(0, 2047));
+        bank = rng.range(0, 1);
+        if (i % 4 == 2) key = slice_key((j inside {1, 3, 8}) ? (slice + 1) % 4 : slice, bank);
+        if (i % 4 == 3) key = slice_key(slice, bank);
+        send_leg(cancel_leg(key, j == 0, j == count - 1), 0, 0, -1, (j == count - 1) ? HEADER_LOADED : HEADER_UNTIMED);
       end
       clk_wait(60);
     end
     drain();
     $display("FIGURE decision_latency_cycles %0d", model.decision_latency_worst);
-    $display("FIGURE header_latency_cycles %0d", model.header_latency_worst);
-    if (model.decision_latency_worst < 0 || model.header_latency_worst < 0)
+    $display("FIGURE header_latency_cycles %0d", header_clean_worst);
+    $display("FIGURE header_latency_loaded_cycles %0d", header_loaded_worst);
+    if (model.decision_latency_worst < 0 || header_clean_worst < 0 || header_loaded_worst < 0)
       mismatch("latency", "measured", "no timed leg or header seen");
   endtask
 
@@ -1567,21 +1666,86 @@ module mqr_tb;
   endtask
 
   // IDLE
+  // After the first idle spell each request comes alone, once every gate has closed again,
+  // and must take exactly as long as the reference requests sent with the gates open.
+  localparam int GATE_SETTLE_CYCLES = 64;
+  localparam int FIRST_SPELL_CYCLES = 256;
+
+  function automatic bit [10:0] unloaded_key(int slice);
+    bit [7:0] row;
+    bit bank;
+    row = 8'(rng.range(16, 255));
+    bank = 1'(rng.range(0, 1));
+    return {row, bank, 2'(slice)};
+  endfunction
+
+  task automatic resume_alone();
+    wait_legs_sent();
+    ahb_quiet();
+    clk_wait(GATE_SETTLE_CYCLES);
+  endtask
+
   task automatic run_idle();
     int idle_cycles = 4000;
     real start;
+    ahb_result_t result;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     power_up();
     for (int i = 0; i < 8; i++) load_limits(11'(i));
     ahb_quiet();
     reset_traffic(100);
     drain();
+
+    // reference latencies, each slice held open by a leg just ahead
+    for (int slice = 0; slice < 4; slice++) begin
+      send_leg(cancel_leg(unloaded_key(slice), 1, 1), 40);
+      send_leg(reject_leg(unloaded_key(slice), 1, 1), 6, 1);
+      send_leg(cancel_leg(unloaded_key(slice), 1, 1), 6, 1, -1, HEADER_CLEAN);
+    end
+    drain();
+    if (model.decision_latency_best < 0 || model.decision_latency_best != model.decision_latency_worst)
+      mismatch("decision latency with the gates open", "one value", $sformatf("%0d to %0d",
+               model.decision_latency_best, model.decision_latency_worst));
+    model.decision_latency_base = model.decision_latency_worst;
+
+    // a first idle spell, then traffic again, a survivor first so that the first ring write is read back
     clk_wait(100);
+    gate_phase = GATES_STOPPED;
+    clk_wait(FIRST_SPELL_CYCLES);
+    gate_phase = GATES_RESUMED;
+    for (int slice = 0; slice < 4; slice++) begin
+      bit [10:0] fill_key;
+      bit side;
+      fill_key = unloaded_key(slice);
+      send_leg(cancel_leg(unloaded_key(slice), 1, 1), 0, 1, -1, HEADER_CLEAN);
+      resume_alone();
+      send_leg(reject_leg(unloaded_key(slice), 1, 1), 0, 0, 0);
+      resume_alone();
+      side = rng.chance(1, 2);
+      send_fill(fill_key, side, 24'(rng.range(1, 999)));
+      resume_alone();
+      ahb_read(field_addr(fill_key, 5), result);
+      if (result.error) mismatch("record read after an idle spell", "OKAY", "ERROR");
+      resume_alone();
+    end
+    drain();
+    gate_phase = GATES_RUNNING;
+    expect_figure("headers timed in the idle run", header_clean_count, 8);
+    expect_figure("legs with an exact decision latency after an idle spell", model.decision_exact_checked, 4);
+    if (header_clean_best != header_clean_worst)
+      mismatch("header latency after an idle spell", $sformatf("%0d cycles, as with the gates open", header_clean_best),
+               $sformatf("up to %0d", header_clean_worst));
+
+    // The idle window closes the run, so that activity taken from its start to the end is idle alone.
+    clk_wait(100);
+    gate_phase = GATES_STOPPED;
     start = $realtime;
     $display("FIGURE idle_start_ns %0.1f", start);
     clk_wait(idle_cycles);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     if (quiet_cycles < idle_cycles) mismatch("outputs while idle", "no valid", $sformatf("valid %0d cycles ago", quiet_cycles));
+    gate_phase = GATES_RUNNING;
+    clk_wait(4);
   endtask
 
   // MIXED TRAFFIC
