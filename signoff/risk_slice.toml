@@ -23,18 +23,97 @@ name = "shift"
 sdc = ["constraints/risk_slice.sdc"]
 
 [[timing.port]]
-name = "*"
+name = ["dsp_valid", "dsp_row*", "dsp_bank", "dsp_payload*", "dsp_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.5689]
-output_ns = [0.0, 0.5689]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["fil_valid", "fil_row*", "fil_bank", "fil_payload*"]
+modes = ["func"]
+input_ns = [0.0, 0.335]
+
+[[timing.port]]
+name = ["cfg_req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["cfg_rsp_*"]
+modes = ["func"]
+output_ns = [-0.045, 0.27]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.005, 0.465]
+
+[[timing.port]]
+name = ["dsp_credit", "fil_credit", "busy", "clear_done"]
+modes = ["func"]
+output_ns = [-0.005, 0.41]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.01, 0.265]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.025, 0.245]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.02, 0.285]
+
+[[timing.port]]
+name = ["dsp_valid", "dsp_row*", "dsp_bank", "dsp_payload*", "dsp_tag*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["fil_valid", "fil_row*", "fil_bank", "fil_payload*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["cfg_req_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["cfg_rsp_*"]
+modes = ["shift"]
+output_ns = [-0.045, 3.0]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.005, 3.0]
+
+[[timing.port]]
+name = ["dsp_credit", "fil_credit", "busy", "clear_done"]
+modes = ["shift"]
+output_ns = [-0.005, 3.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.01, 3.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [-0.025, 3.14]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.02, 3.19]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
