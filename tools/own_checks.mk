@@ -58,7 +58,7 @@ define own_expect
 endef
 
 .PHONY: own-checks own-checks-bad own-flat-timing own-clock-skew own-reset-x own-scan-shift \
-  own-targets own-slvt own-idle-power own-ir-sum
+  own-targets own-slvt own-idle-power own-ir-sum own-slice-budget own-slice-alone
 
 # ALL CHECKS
 # Every check runs, whatever an earlier one gave, and the target fails if
@@ -77,6 +77,20 @@ own-flat-timing:
 
 own-clock-skew:
 	$(call own_sessions,scripts/clock_skew.tcl,clock_skew,$(OWN_SDC),$(OWN_RUNS))
+
+# SLICE PORT BUDGETS
+# What the top takes at each slice pin in flat timing, and the slice's own
+# slack for each port group under its constraints, read alone.
+OWN_SLICE_SDC ?= constraints/risk_slice.sdc
+
+own-slice-budget:
+	@mkdir -p $(OWN_DIR)/budget
+	$(call own_sessions,scripts/slice_budget.tcl,budget/flat,$(OWN_SDC),$(OWN_RUNS))
+
+own-slice-alone: export BUDGET_LEVEL := slice
+own-slice-alone:
+	@mkdir -p $(OWN_DIR)/budget
+	$(call own_sessions,scripts/slice_budget.tcl,budget/slice,$(OWN_SLICE_SDC),$(OWN_RUNS))
 
 # FOUR-STATE RESET RUN
 OWN_RESET_X = $(POPPY) sim $(SIM_RTL) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv --timescale 1ns/1ps \
@@ -198,9 +212,9 @@ own-ir-sum:
 # refuse both: with exit 1 where it measured a fault, 2 where it could not run.
 OWN_BAD := $(OWN_DIR)/bad
 
-.PHONY: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle
+.PHONY: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-budget
 
-own-checks-bad: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle
+own-checks-bad: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-budget
 	@echo "own checks: every bad case was refused"
 
 own-bad-flat:
@@ -214,6 +228,19 @@ own-bad-flat:
 	@$(OWN_FLAT_ENV) TOP_SPEF=$(OWN_BAD)/missing.spef SDC=$(OWN_SDC) MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
 	  $(STA_RUN) scripts/flat_timing.tcl > $(OWN_BAD)/flat_missing.log 2>&1; status=$$?; \
 	  $(call own_expect,$(OWN_BAD)/flat_missing.log,2,missing.spef not found)
+
+# The slice's constraints with 1.5 ns more on dsp_valid than the slice can
+# take, and the flat budget run with a missing parasitics file.
+own-bad-budget:
+	@mkdir -p $(OWN_BAD)
+	@{ cat $(OWN_SLICE_SDC); echo 'set_input_delay {*}$$outside -max 1500.0 -add_delay [get_ports dsp_valid]'; } \
+	  > $(OWN_BAD)/slice_late_leg.sdc
+	@BUDGET_LEVEL=slice $(OWN_FLAT_ENV) SDC=$(OWN_BAD)/slice_late_leg.sdc MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
+	  $(STA_RUN) scripts/slice_budget.tcl > $(OWN_BAD)/slice_alone.log 2>&1; status=$$?; \
+	  $(call own_expect,$(OWN_BAD)/slice_alone.log,1,slice_alone_ps_dsp_in_func_ss setup -)
+	@$(OWN_FLAT_ENV) TOP_SPEF=$(OWN_BAD)/missing.spef SDC=$(OWN_SDC) MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
+	  $(STA_RUN) scripts/slice_budget.tcl > $(OWN_BAD)/slice_budget_missing.log 2>&1; status=$$?; \
+	  $(call own_expect,$(OWN_BAD)/slice_budget_missing.log,2,missing.spef not found)
 
 own-bad-reset-x:
 	@mkdir -p $(OWN_BAD)
