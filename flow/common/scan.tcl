@@ -49,3 +49,46 @@ proc swap_scan_flops {enable_port} {
   }
   return $count
 }
+
+# Clock gates that synthesis infers have their test enable tied low, which
+# would stop the chains behind them in shift. Each is moved to the scan
+# enable, and tie cells that are left without a load are removed.
+proc connect_clock_gate_tests {enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $enable_port] getNet]
+  set count 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match TIELO* [[$driver getMaster] getName]]} {
+          lappend ties $driver
+        } elseif {[$iterm isOutputSignal]} {
+          error "test enable of [$inst getName] is driven by [$driver getName], not a tie cell"
+        }
+      }
+      $test disconnect
+    }
+    $test connect $enable
+    incr count
+  }
+  foreach tie [lsort -unique $ties] {
+    set net [[$tie findITerm L] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  return $count
+}

@@ -137,39 +137,79 @@ clock_tree_synthesis -max_skew 40
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer.
-set leaf_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      dict set leaf_buffers [$driver getInst] 1
+# Each SRAM gets a buffer of its own beside its clock pin, a sibling of the
+# nearest cell that the free clock's tree feeds: a leaf buffer of ungated
+# registers or a clock gate. Cells behind a clock gate are passed over,
+# because the SRAMs run on the free clock.
+proc behind_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match *BUF* $master]} {
+      error "clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+    set net [[$inst findITerm A] getNet]
   }
 }
+
+set feeds {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sibling [$driver getInst]
+    set pin A
+  } elseif {[string match ICG* $master]} {
+    set sibling $inst
+    set pin CLK
+  } else {
+    continue
+  }
+  if {[dict exists $feeds $sibling]} {
+    continue
+  }
+  set net [[$sibling findITerm $pin] getNet]
+  if {![behind_gate $net]} {
+    dict set feeds $sibling $net
+  }
+}
+if {![dict size $feeds]} {
+  error "no cell of the free clock's tree to feed the SRAMs from"
+}
+set sram_buffer_cell BUFx4_ASAP7_75t_R
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best {}
-  foreach leaf [dict keys $leaf_buffers] {
-    lassign [$leaf getLocation] x y
+  dict for {sibling feed} $feeds {
+    lassign [$sibling getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $leaf]
+      set best [list $distance $sibling $feed]
     }
   }
-  set leaf [lindex $best 1]
+  lassign $best distance sibling feed
   set name [string map {. _} [[$pin getInst] getName]]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_clock_buffer]
-  $buffer setLocation $pin_x $pin_y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_cell] ${name}_clock_buffer]
+  lassign [$sibling getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
   puts [format "SRAM %s clocked beside %s, %.1f um away" \
-    [[$pin getInst] getName] [$leaf getName] [ord::dbu_to_microns [lindex $best 0]]]
+    [[$pin getInst] getName] [$sibling getName] [ord::dbu_to_microns $distance]]
 }
 global_connect
 detailed_placement
@@ -179,10 +219,10 @@ set alignment [report_alignment tree]
 # SLICE PIN ALIGNMENT
 # The tree balances by the slice view's clock tree path, which lies some
 # picoseconds off the mean arrival that the slice reports. Where every slice
-# lands late, the register side of the nets that feed the slice clock gates
-# gets a buffer. Where a pin still lands early, buffers go between its gate
-# and the pin. Each is the cell that leaves the smallest offset over both
-# corners, and all are kept from later repairs.
+# lands late, the register side is delayed by one buffer. Where a pin still
+# lands early, buffers go between its gate and the pin, each the cell that
+# leaves the smallest offset over both corners. All are kept from later
+# repairs.
 set align_tolerance 8.0                 ;# ps, each corner
 set align_stages 3
 set align_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
@@ -198,6 +238,7 @@ proc earliest_of_all {offsets} {
 }
 
 set feed_nets {}
+set slice_gates {}
 foreach slice $slices {
   set gate [[[[[$block findInst $slice] findITerm clk] getNet] getFirstOutput] getInst]
   while {[string match BUF* [[$gate getMaster] getName]]} {
@@ -207,59 +248,77 @@ foreach slice $slices {
     error "$slice clock pin is driven through [$gate getName], not a clock gate"
   }
   dict set feed_nets [[$gate findITerm CLK] getNet] 1
+  dict set slice_gates [$gate getName] 1
 }
+
+# Input pins of a net's loads, as timer pins, less the instances given.
+proc net_loads {net skip} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $skip [[$iterm getInst] getName]]} continue
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+
+# Every register of the top sits behind the gates of its unit, spread over
+# the whole tree, so the register side is delayed as a whole. On each net
+# from the clock port down to the slice gates, the loads that lead elsewhere
+# get one buffer, a copy of the tree buffer on that path, so that every
+# other sink is one buffer later and the slice gates are not.
 set offsets [slice_offsets [top_means]]
-for {set stage 0} {$stage < $align_stages} {incr stage} {
-  set before [worst_of_all $offsets]
-  if {$before <= $align_tolerance || [earliest_of_all $offsets] <= 0} {
-    break
+set before [worst_of_all $offsets]
+if {$before > $align_tolerance && [earliest_of_all $offsets] > 0} {
+  set path_nets {}
+  set path_cells {}
+  foreach net [dict keys $feed_nets] {
+    while {$net ne "NULL" && ![dict exists $path_nets $net]} {
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        dict set path_nets $net BUFx16f_ASAP7_75t_R
+        break
+      }
+      set driver [$output getInst]
+      if {![string match *BUF* [[$driver getMaster] getName]]} {
+        error "clock net [$net getName] on the way to a slice gate is driven by [$driver getName]"
+      }
+      dict set path_nets $net [[$driver getMaster] getName]
+      dict set path_cells [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
   }
   set buffers {}
-  foreach net [dict keys $feed_nets] {
-    set loads [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }]
+  set index 0
+  set skip [dict merge $slice_gates $path_cells]
+  dict for {net cell} $path_nets {
+    set loads [net_loads $net $skip]
     if {![llength $loads]} {
       continue
     }
-    lassign [[$net getFirstOutput] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell [lindex $align_cells 0] -load_pins $loads \
+    set first [lindex [$net getITerms] 0]
+    lassign [$first getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name register_clock_align -net_name register_clock_aligned]
+      -buffer_name register_clock_delay_$index -net_name register_clock_delayed_$index]
     set inst [$block findInst [get_full_name $buffer]]
     [[$inst findITerm Y] getNet] setSigType CLOCK
     lappend buffers $inst
+    puts "register side: [$net getName], [llength $loads] loads behind a $cell"
+    incr index
   }
-  if {![llength $buffers]} {
-    break
-  }
-  set best {}
-  foreach cell $align_cells {
+  detailed_placement
+  estimate_parasitics -placement
+  set trial [slice_offsets [top_means]]
+  set worst [worst_of_all $trial]
+  if {$worst < $before} {
     foreach inst $buffers {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
+      set_dont_touch [$inst getName]
     }
-    estimate_parasitics -placement
-    set trial [slice_offsets [top_means]]
-    set worst [worst_of_all $trial]
-    if {$best eq "" || $worst < [lindex $best 0]} {
-      set best [list $worst $cell $trial]
-    }
-  }
-  lassign $best worst cell trial
-  if {$worst >= $before} {
+    set offsets $trial
+    puts [format "register side: %d buffers added, worst offset %.1f ps, was %.1f" [llength $buffers] $worst $before]
+  } else {
     remove_buffers {*}[lmap inst $buffers {$inst getName}]
     estimate_parasitics -placement
-    break
+    puts [format "register side: %d buffers, no gain (%.1f ps against %.1f), removed" [llength $buffers] $worst $before]
   }
-  set feed_nets {}
-  foreach inst $buffers {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    set_dont_touch [$inst getName]
-    dict set feed_nets [[$inst findITerm Y] getNet] 1
-  }
-  set offsets $trial
-  puts [format "register side: %d x %s added, worst offset %.1f ps, was %.1f" [llength $buffers] $cell $worst $before]
 }
 
 set means [top_means]

@@ -13,6 +13,10 @@ if {[llength $plain]} {
   error "[llength $plain] plain flops are left"
 }
 
+# CLOCK GATE TESTS
+set gates [connect_clock_gate_tests scan_en]
+puts "clock gates moved to scan_en: $gates"
+
 global_connect
 check_constraints 4_scan
 save_stage 4_scan
