@@ -37,7 +37,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLICE_VIEWS)
 	@SIGNOFF_MODE=func $(GATESYN_RUN) $(TOP_BUILD)/synth/synth.run.json $(SYNTH_SCRIPT) \
 	  -top mqr_top -files "$(TOP_RTL)" -blackboxes risk_slice -sdc $(TOP_SDC) -out $(TOP_BUILD)/synth \
 	  -threads $(FLOW_THREADS) -libs "$(SLOW_LIBS) $(filter %.lib,$(TOP_SLICE_VIEWS))" \
-	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(TOP_SLICE_VIEWS))" \
+	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(TOP_SLICE_VIEWS))" -clock_gating 1 \
 	  > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	cp $(TOP_BUILD)/synth/synth.v $@
 

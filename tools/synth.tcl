@@ -1,8 +1,8 @@
-array set option {-blackboxes {} -threads 4 -effort medium}
+array set option {-blackboxes {} -threads 4 -effort medium -clock_gating 0}
 array set option $argv
 foreach key {-top -files -sdc -out -libs -lefs} {
   if {![info exists option($key)]} {
-    puts stderr "usage: synth.tcl -top T -files F.. -sdc S -out DIR -libs L.. -lefs L.. \[-blackboxes M..\] \[-threads N\] \[-effort E\]"
+    puts stderr "usage: synth.tcl -top T -files F.. -sdc S -out DIR -libs L.. -lefs L.. \[-blackboxes M..\] \[-threads N\] \[-effort E\] \[-clock_gating 0|1\]"
     exit 2
   }
 }
@@ -22,7 +22,13 @@ flow_source $::env(PLATFORM_DIR)/setRC.tcl
 # Fractional drives are barred to ease routing, as in the kit's own flow.
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which SDFH replaces.
 # Flops stay in RVT, so that the scan swap and the clock tree see one flavour.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* DHL* DLL*}
+# With leaf gating, ICGx1 in RVT stays free to serve as the inferred gate.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFL* DFFASR* DHL* DLL*}
+if {$option(-clock_gating)} {
+  set_dont_use {ICGx[2-9]* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL}
+} else {
+  set_dont_use {ICG*}
+}
 set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
 
 # DESIGN
@@ -47,6 +53,14 @@ if {[llength $gates]} {
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $option(-sdc)
+
+# LEAF CLOCK GATES
+# Registers of four bits or more that share an enable get a gate in place of
+# their hold multiplexers. The gates' test enables are tied low here and
+# moved to scan_en in the scan step.
+if {$option(-clock_gating)} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 16
+}
 
 # BUILD
 file mkdir $out/stages
