@@ -1,0 +1,1 @@
+/^  PIN busy$/,/^  END busy$/d

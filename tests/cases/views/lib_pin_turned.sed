@@ -1,0 +1,1 @@
+/pin("busy")/,/direction/s/direction : output;/direction : input;/

@@ -1,0 +1,2 @@
+s/(busy\([,)]\)/(busier\1/
+s/^ output busy;$/ output busier;/
