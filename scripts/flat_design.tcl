@@ -107,8 +107,9 @@ foreach line [split $text \n] {
     if {$pin eq "NULL" || $pin eq ""} {
       fail "unannotated driver $name not found"
     }
+    # A driver whose pin has no net at all is an open output.
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
+    if {![llength $net] || $net eq "NULL"} {
       continue
     }
     set loads [concat [get_pins -of_objects $net -filter "direction == input"] \

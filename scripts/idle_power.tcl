@@ -43,9 +43,76 @@ proc cell_power {run file} {
   return [expr {($value(Total) - $value(Macro) - $value(Pad)) * 1e3}]
 }
 
+# BREAKDOWN
+# Each leaf instance's power goes to its unit (the first part of its name at
+# the top; every slice copy as one) and to its group: the clock tree (clock
+# gates and the buffers that the tree builder adds), registers, logic, the
+# leakage of these, and macros (which the figure leaves out). Rows are
+# printed as BREAKDOWN RUN UNIT GROUP MW.
+set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
+proc unit_of {name} {
+  if {[regexp {^(u_slice\d+)/} $name]} {
+    return slices
+  }
+  if {[regexp {^\\?(u_[A-Za-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  if {[regexp {^(clkbuf|clkload|cts|delaybuf|clone)} $name]} {
+    return clock_tree
+  }
+  return other
+}
+proc breakdown {run} {
+  array set keys {}
+  set scene [sta::parse_scene keys]
+  array set sum {}
+  foreach cell $::leaves {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set power [sta::instance_power $cell $scene]
+    if {[llength $power] < 3} {
+      fail "$run: no power for $name: $power"
+    }
+    lassign $power internal switching leakage
+    set unit [unit_of $name]
+    if {[regexp {^ICG} $master] || $unit eq "clock_tree"} {
+      set group clock_tree
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+      set group registers
+    } elseif {[regexp {^fakeram} $master]} {
+      set group macro
+    } else {
+      set group logic
+    }
+    if {$group eq "macro"} {
+      set parts [list $unit,macro [expr {$internal + $switching + $leakage}]]
+    } else {
+      set parts [list $unit,$group [expr {$internal + $switching}] $unit,leakage $leakage]
+    }
+    foreach {key value} $parts {
+      if {![string is double -strict $value]} {
+        fail "$run: power of $name is '$value'"
+      }
+      if {![info exists sum($key)]} {
+        set sum($key) 0.0
+      }
+      set sum($key) [expr {$sum($key) + $value * 1e3}]
+    }
+  }
+  if {![array size sum]} {
+    fail "$run: no instance power to break down"
+  }
+  foreach key [lsort [array names sum]] {
+    lassign [split $key ,] unit group
+    puts [format "BREAKDOWN %s %s %s %.4f" $run $unit $group $sum($key)]
+  }
+}
+
 # IDLE AND WORKLOAD
 set idle [cell_power idle $::env(IDLE_ACTIVITY)]
+breakdown idle
 set workload [cell_power workload $::env(WORKLOAD_ACTIVITY)]
+breakdown workload
 if {$workload <= 0.0} {
   fail "workload power is $workload mW"
 }
