@@ -58,7 +58,7 @@ define own_expect
 endef
 
 .PHONY: own-checks own-checks-bad own-flat-timing own-clock-skew own-reset-x own-scan-shift \
-  own-targets own-slvt own-idle-power own-ir-sum own-slice-budget own-slice-alone
+  own-targets own-slvt own-idle-power own-idle-power-ss own-ir-sum own-slice-budget own-slice-alone
 
 # ALL CHECKS
 # Every check runs, whatever an earlier one gave, and the target fails if
@@ -202,6 +202,15 @@ own-idle-power: $(OWN_DIR)/workload.saif
 	  $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=tt TIMING_LIBS="$(OWN_LIBS_tt)" \
 	  sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(OWN_DIR)/idle_power.log 2>&1; \
 	  status=$$?; grep -E '$(OWN_SHOWN)' $(OWN_DIR)/idle_power.log; exit $$status
+
+# The same figure at the slow corner, for reference only: the limit is
+# judged at the typical corner.
+own-idle-power-ss: $(OWN_DIR)/workload.saif
+	$(call own_activity,own,)
+	@IDLE_ACTIVITY=$(OWN_DIR)/own_idle.saif WORKLOAD_ACTIVITY=$(OWN_DIR)/workload.saif ACTIVITY_SCOPE=mqr_tb/dut \
+	  $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
+	  sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(OWN_DIR)/idle_power_ss.log 2>&1; \
+	  status=$$?; grep -E '$(OWN_SHOWN)' $(OWN_DIR)/idle_power_ss.log; exit $$status
 
 # IR DROP OF BOTH LEVELS
 own-ir-sum:
