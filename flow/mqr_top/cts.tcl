@@ -86,7 +86,7 @@ proc worst_offset {offsets slice} {
 proc register_arrivals {corner} {
   set times {}
   foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[get_property [$pin instance] is_macro] || [get_property [$pin instance] is_memory]} continue
     lappend times [rise_arrival [get_full_name $pin] $corner]
   }
   list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]

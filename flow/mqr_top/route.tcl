@@ -123,7 +123,7 @@ set channel [open $reports/10_route.alignment.rpt w]
 foreach corner {ss ff} {
   set times {}
   foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-    if {![get_property [$pin instance] is_macro]} {
+    if {![get_property [$pin instance] is_macro] && ![get_property [$pin instance] is_memory]} {
       lappend times [rise_arrival [get_full_name $pin] $corner]
     }
   }
