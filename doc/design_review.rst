@@ -5,7 +5,8 @@ The plan of pahang-mqr was reviewed against the requirements by working
 concrete cases through it, and the faults that could be shown were fixed in the
 plan. DR-1 to DR-7 come from the review of the architecture plan (*Design review
 of the architecture plan*). DR-8 to DR-10 come from the review of the later
-changes to the specification.
+changes to the specification, and R2-1 to R2-4 from the review of the routed
+design.
 
 Each row names the run or check that covers the case. The runs are those of the
 top-level testbench (workload, latency, samekey, rejects, ahb, resets,
@@ -153,3 +154,40 @@ records and not here.
        and has no effect. The STATUS register carries READY in the
        ``fab_clk`` domain, so software can poll it first.
      - ahb, cases
+   * - R2-1
+     - The header latency read 15 cycles in the top's sign-off and 13 in the
+       slice's, from one bench and seed. The top's run had used an older
+       bench, and the figure was the worst over whatever messages the run
+       sent, contended ones among them: seven legs of a ten-leg message in
+       one slice wait for a status slot.
+     - minor
+     - The figure that sign-off reads is taken only over uncontended
+       messages with egress idle, as the specification defines it, and must
+       be equal over all 32 of them. The contended figure is printed apart,
+       and the specification states the status-slot bound. The plan gives the
+       cycle account of the worst header path, which has no wait on it.
+     - latency, repeated from its seed in both simulators
+   * - R2-2
+     - With clocks running and no traffic the standard-cell power was 18.9%
+       of the workload's against 15%, because the top's 5,327 registers were
+       clocked at idle.
+     - serious
+     - Branch clock gates for each unit of the top in the RTL, and leaf gates
+       from synthesis. Idle power is now 3.5%.
+     - own idle-power check; idle run with the gate probe (every gated clock
+       stops at idle and restarts); gate fault runs (an edge removed or a
+       gate held open fails the run)
+   * - R2-3
+     - Mutants survived the bench: 4 of 30 in the slice and 3 of 30 at the
+       top.
+     - minor
+     - Better tests for each, or a written reason why it is equivalent, in
+       the sign-off run records.
+     - latency, idle (busy window and gate probe), mutant runs of sign-off
+   * - R2-4
+     - Every slice input had a minimum external delay of 0, so hold across
+       the partition boundary was not budgeted.
+     - minor
+     - Budgets for every port group, maximum and minimum, from flat timing
+       with margin (integration notes, section Slice port budgets).
+     - flat timing at every slice copy, both modes, SS and FF

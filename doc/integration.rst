@@ -2,256 +2,355 @@ Integration notes of pahang-mqr
 ===============================
 
 pahang-mqr is delivered as the hard block ``mqr_top``, 473.418 x 295.920 um in
-ASAP7, built for a main clock of 966.8 MHz. It contains four placements of the
-hardened partition ``risk_slice`` in one row along its south edge, each
-94.770 x 214.65 um, and two ring-buffer SRAMs in a strip along its east edge.
-Each slice holds six SRAMs, so the block holds 26. The ports and registers are
-specified in *Interface of pahang-mqr*, and the floorplan, clocks and budgets
-are derived in *Plan of pahang-mqr*.
+ASAP7, built for a main clock ``clk`` of 966.8 MHz (1.0343 ns) and an AHB clock
+``fab_clk`` of 250 MHz. It contains four placements of the hardened partition
+``risk_slice`` (``u_slice0`` to ``u_slice3``) in one row along its south edge,
+each 94.770 x 214.65 um, and two ring-buffer SRAMs stacked in a strip along its
+east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
+registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
+and budgets are derived in *Plan of pahang-mqr*.
 
-The block is not signed off. The slice has been routed and taken through the
-whole sign-off once (*risk_slice, routed run 1*). The top has been placed
-(*mqr_top, placed run 1*) but has no clock tree or routing yet. Every view of
-the top beyond its placed netlist is therefore still to be built.
+Both levels are routed. The current top is *mqr_top, routed run 2*, which has
+the top's clock gates and holds the slice rebuilt against its new port
+budgets. Figures in this note come from that run unless another run is named.
+The block is not signed off (see Open items).
 
-Hand-off views
+Hand-off files
 --------------
 
-Each view is built by make from a clean checkout. The targets are defined in
-the Makefiles under ``tools/``, which the root ``Makefile`` includes, and the
-files are written under ``build/``. The slice's views must exist before the
-top's synthesis, and the slice's routing report before the top's clock tree.
+``make views`` gathers the hand-off files of each level under
+``build/views/risk_slice/`` and ``build/views/mqr_top/``. It copies the routed
+files of ``build/risk_slice/`` and ``build/mqr_top/`` and writes the abstracts,
+timing models, netlists and constraints from the routed databases. It never
+runs placement or routing. A view is written again when its routed file is
+newer, and a routed file that is missing is made by the flow's own rules.
+``make views-check`` holds each abstract, model and netlist against its
+database.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
+   * - File
+     - Contents
      - Target
-     - File
-     - State
-   * - GDS
-     - slice
-     - ``slice-gds``
-     - ``build/risk_slice/final.gds``
-     - built in routed run 1
-   * - LEF abstract
-     - slice
-     - ``slice-views``
-     - ``build/risk_slice/views/risk_slice.lef``
-     - built in routed run 1
-   * - Liberty, SS and FF
-     - slice
-     - ``slice-views``
-     - ``build/risk_slice/views/risk_slice_ss.lib``, ``risk_slice_ff.lib``
-     - built in routed run 1
-   * - netlist
-     - slice
-     - ``slice-views``
-     - ``build/risk_slice/views/risk_slice.v``
-     - built in routed run 1
-   * - SPEF
-     - slice
-     - ``slice-route``
-     - ``build/risk_slice/final.spef``
-     - built in routed run 1
-   * - SDC
-     - slice
+   * - ``<level>.def``, ``<level>.gds``, ``<level>.spef``
+     - routed layout, stream and parasitics
+     - ``make views``
+   * - ``<level>.odb``
+     - the router's own database (other tools take the DEF)
+     - ``make views``
+   * - ``<level>.lef``
+     - abstract
+     - ``make views``
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - timing models, one a corner
+     - ``make views``
+   * - ``<level>_ss.sdc``, ``<level>_tt.sdc``, ``<level>_ff.sdc``
+     - the constraints that each model was written with
+     - ``make views``
+   * - ``<level>.v``, ``<level>_pg.v``
+     - netlist, and the netlist with supply pins
+     - ``make views``
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each sign-off mode
+     - ``make views``
+   * - ``constraints/risk_slice.sdc``, ``constraints/mqr_top.sdc``
+     - source constraints of each level, all modes
      - in the repository
-     - ``constraints/risk_slice.sdc``
-     - both modes
-   * - netlist, placed
-     - top
-     - ``top-place``
-     - ``build/mqr_top/6_place.v``
-     - built in placed run 1
-   * - netlist, DEF and SPEF, routed
-     - top
-     - ``top-route``
-     - ``build/mqr_top/final.v``, ``final.def``, ``final.spef``
-     - built in routed run 1
-   * - GDS
-     - top
-     - ``top-gds``
-     - ``build/mqr_top/final.gds``
-     - built in routed run 1
-   * - SDC
-     - top
-     - in the repository
-     - ``constraints/mqr_top.sdc``
-     - all modes
-   * - LEF abstract and Liberty
-     - top
-     - none yet
-     -
-     - not provided
+   * - ``build/signoff/risk_slice/``, ``build/signoff/mqr_top/``
+     - sign-off reports
+     - ``make signoff``
+   * - ``build/mqr_top/bumps.csv``
+     - bump feed points (section Power)
+     - ``make top-pdn``
 
-Both SDC files select the mode from ``SIGNOFF_MODE`` (``func`` or ``shift``).
-The top's file also has a ``flow`` mode, used when no mode is named, which
-leaves ``scan_en`` free so that the scan paths get hold repair.
+``<level>`` is ``risk_slice`` or ``mqr_top``. ``make signoff`` builds both
+levels from the sources before it signs them off, and ``make signoff-slice``
+and ``make signoff-top`` sign off the layouts that are already built. We commit
+nothing under ``build/``. Layouts, GDS, SPEF, netlists, abstracts, timing
+models, logs and reports are rebuilt by make from the sources, constraints,
+flow scripts and sign-off configurations in the repository.
 
 Note these points about the views.
 
+* The abstracts block every layer that their level occupies over the whole
+  die, M1 to M6 for the slice and M1 to M9 for the top. The top therefore
+  reaches a slice pin only on M5 from the north, where the pin meets the
+  slice's edge, and crosses the slices on M7 to M9 only.
 * The SRAMs come from the kit as LEF and Liberty only, so their cells are
   empty in both levels' GDS.
-* The slice's Liberty views are timing models written from its routed layout,
-  one corner a session, and only for SS and FF. Their SDC copies
-  (``risk_slice_ss.sdc`` and ``risk_slice_ff.sdc`` next to them) leave out the
-  drivers of the ports, because the top adds its own.
-* The slice's abstract leaves the strip above its pin row open. The routing
-  blockages that kept the slice's own wires out of that strip are removed
-  before the abstract is written.
-* The slice's SPEF is one extraction, which the flow reads at both corners.
+* The timing models leave out the bounds between ``clk`` and ``fab_clk``.
+  Every arc of a model relates to its own domain's clock, and the chip's
+  constraints must bound the crossings (section Clocks).
+* The constraints next to each model leave out the drivers of the inputs,
+  because the chip adds its own. The top's models time the slices by the
+  slice's model of the same corner.
+* Each level has one SPEF from one extraction, which the flow reads at every
+  corner.
+* Both source SDC files select the mode from ``SIGNOFF_MODE`` (``func`` or
+  ``shift``). The top's file also has a ``flow`` mode, used when no mode is
+  named, which leaves ``scan_en`` free so that the scan paths get hold repair.
 
-Clocks
-------
+Slice pins
+----------
 
-.. list-table::
-   :header-rows: 1
+The 345 signal pins of ``risk_slice`` (236 in, 109 out) stand in one row on M5
+along its north edge, in the order of *Interface of pahang-mqr*, section Slice
+ports, from west to east with bit 0 of each bus first. Each pin is 0.024 um
+wide and reaches 0.084 um into the slice from its north edge (214.566 to
+214.65 um). The table gives the pin centres as offsets from the slice's west
+edge, read from the abstract of the slice that *mqr_top, routed run 2* was
+built on. The pitch is three M5 tracks. The slice's M5 supply straps run up to
+the edge in pairs every 5.4 um, and the row steps over each pair, so the pitch
+widens to 0.624 or 0.672 um at ten places.
 
-   * - Clock
-     - Period in ``func``
-     - Period in ``shift``
-     - Source
-   * - ``clk``
-     - 1.0343 ns (966.8 MHz)
-     - 10 ns
-     - three times the MAC's 322.27 MHz reference
-   * - ``fab_clk``
-     - 4.0 ns (250 MHz)
-     - 10 ns
-     - the AHB clock (HCLK)
+.. csv-table::
+   :header: Port, Dir, Bits, Layer, First (um), Last (um), Pitch (um)
+   :widths: 18, 6, 8, 6, 10, 10, 30
 
-The two clocks are asynchronous. The top's SDC bounds each path between them
-by a datapath-only maximum delay of one ``clk`` period and checks no hold
-across them, because each such path ends in a two-flop synchronizer or carries
-handshake data that is held until the synchronized control bit takes it. The
-chip's constraints must not time these paths as synchronous.
+   ``dsp_valid``, in, , M5, 19.932
+   ``dsp_row``, in, 7:0, M5, 20.076, 21.084, 0.144
+   ``dsp_bank``, in, , M5, 21.228
+   ``dsp_payload``, in, 111:0, M5, 21.372, 39.420, "0.144, wider after bits 2, 36, 70, 104"
+   ``dsp_tag``, in, 24:0, M5, 39.564, 43.020, 0.144
+   ``fil_valid``, in, , M5, 43.164
+   ``fil_row``, in, 7:0, M5, 43.308, 44.796, "0.144, wider after bit 0"
+   ``fil_bank``, in, , M5, 44.940
+   ``fil_payload``, in, 24:0, M5, 45.084, 48.540, 0.144
+   ``cfg_req_valid``, in, , M5, 48.684
+   ``cfg_req_write``, in, , M5, 49.356
+   ``cfg_req_row``, in, 7:0, M5, 49.500, 50.508, 0.144
+   ``cfg_req_bank``, in, , M5, 50.652
+   ``cfg_req_field``, in, 2:0, M5, 50.796, 51.084, 0.144
+   ``cfg_req_wdata``, in, 31:0, M5, 51.228, 56.172, "0.144, wider after bit 20"
+   ``cfg_rsp_valid``, out, , M5, 56.316
+   ``cfg_rsp_rdata``, out, 31:0, M5, 56.460, 61.452, "0.144, wider after bit 21"
+   ``res_valid``, out, , M5, 61.596
+   ``res_kind``, out, , M5, 61.740
+   ``res_tag``, out, 24:0, M5, 61.884, 65.820, "0.144, wider after bit 21"
+   ``res_decision``, out, 1:0, M5, 65.964, 66.108, 0.144
+   ``res_reason``, out, 2:0, M5, 66.252, 66.540, 0.144
+   ``res_status``, out, , M5, 66.684
+   ``res_key``, out, 8:0, M5, 66.828, 67.980, 0.144
+   ``res_side``, out, , M5, 68.124
+   ``res_qty``, out, 23:0, M5, 68.268, 72.108, "0.144, wider after bit 14"
+   ``dsp_credit``, out, , M5, 72.252
+   ``fil_credit``, out, , M5, 72.396
+   ``busy``, out, , M5, 72.540
+   ``clear_done``, out, , M5, 72.684
+   ``clk``, in, , M5, 72.828
+   ``rst_n``, in, , M5, 72.972
+   ``scan_en``, in, , M5, 73.116
+   ``scan_in``, in, 4:0, M5, 73.260, 73.836, 0.144
+   ``scan_out``, out, 4:0, M5, 73.980, 74.556, 0.144
 
-Both clocks carry 30 ps of setup and 8 ps of hold uncertainty. The inputs are
-taken as driven by a ``BUFx4``, and each port sees 4 fF outside the block. ``clk`` enters at the middle of the north edge.
+One order serves all four copies. We place every copy R0 on the south core
+edge at the same height, with its pin row facing the band to the
+north, so each copy presents the same pins in the same order at the same
+offsets. The copies stand at x = 2.160, 107.136, 212.112 and 317.088 um, all on
+a grid of 0.432 um, where the site grid and the top's M5 tracks meet, so every
+pin of every copy falls on one of the top's M5 tracks. The band registers of a
+slice stand above its own pin row and meet the same order over each copy. A
+mirrored copy would reverse the row and cross the band's buses over it. At the
+top only the ring-buffer SRAMs are placed MY, so that their pins face the
+egress logic.
 
-Each slice's clock passes a root clock gate in the band above its clock pin.
-The gate opens on a dispatch to the slice and closes 16 cycles after the slice
-goes idle, and ``scan_en`` opens all four gates in ``shift``.
+The slice's floorplan step places the pins by rule from the port order, the
+pin pitch and the M5 straps, centred over the logic column. They move only
+when one of these changes, and then alike in all four copies.
 
-Clock plan between the levels
------------------------------
+Top pins
+--------
 
-The slice has its own clock tree, and the top's tree delivers each slice clock
-pin early by the slice's insertion delay *L*\ :sub:`s`, so that slice and top
-registers see the same mean arrival. The top's clock tree step reads
-*L*\ :sub:`s` at SS and FF from the report of the slice's routing step
-(``build/risk_slice/reports/10_route.latency.rpt``). A rebuilt slice thus
-carries its own figure into the top without an edit.
+The top has 549 signal pins on its west, north and east edges, none on the
+south edge. Its supply pins are on M9 (section Power). The pin placer sets the
+order within each edge's region, so the order can change from one layout to
+the next. Only ``clk`` is placed by rule, on the M5 track nearest the middle of
+the north edge. The pins of one edge stand at least 0.192 um apart. West and
+east pins are on M4 and north pins on M5, each 0.024 um along the edge and
+0.084 um deep.
 
-In routed run 1 the slice's tree had 18.7 ps of skew against its allocation of
-40 ps. Sign-off measured *L*\ :sub:`s` at 226.5 ps at SS and 130.8 ps at FF,
-and the routing step's report, which the top reads, gives 231.0 and 133.4 ps.
-The skew limit of 100 ps across both levels (*Plan of pahang-mqr*, section
-Insertion delay and skew) is met: flat analysis of both routed levels gives
-22.1 ps at SS and 21.0 ps at FF over every register (*Own checks, run 1*).
-
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Clock
-     - Minimum length
-     - Synchronizer
-   * - ``rst_n``
-     - ``clk``
-     - 16 ``clk`` cycles
-     - ``u_main_reset_sync``, two flops
-   * - ``fab_rst_n``
-     - ``fab_clk``
-     - 4 ``fab_clk`` cycles
-     - ``u_fab_reset_sync``, two flops
-
-Both resets are active low and may be asserted and released at any time. Each
-synchronizer samples its reset pin as data, so all other flops see a
-synchronous reset. The clock of a domain must therefore run while its reset is
-asserted, and the outputs reach their idle values from the fifth edge after the
-pin falls. The main reset reaches the slices through one band register.
-
-After ``rst_n`` rises, the records of all instruments are cleared, and
-``leg_ready`` and ``fill_ready`` rise 256 to 300 ``clk`` cycles later. Software
-on the AHB side polls READY in the STATUS register (address 0x10000) before its
-first record access. The effect of each reset is given in *Interface of
-pahang-mqr*, section Resets.
-
-The reset pins are bounded to the first synchronizer stage by one ``clk``
-period and have no hold check. The second stage takes up the metastability.
-
-Power
------
-
-The block has one supply, VDD and VSS, with its pins on M9. The top's grid
-carries power on M8 and M9 from a bump array of 19 x 6 bumps at a pitch of
-25 um, with VDD and VSS alternating, so each rail's bumps are 50 um apart.
-Each slice takes power on its M6 straps, which the top's M8 straps cover and
-join through M7.
-
-The static IR-drop limit is 3% of the supply on each rail. The drops of the
-two levels add, so the limit is split between them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Allocation
-     - Measured
-   * - top grid, bumps to the slices' M6 straps
-     - 2.4%
-     - not measured (the sign-off check cannot run, see Open items)
-   * - slice grid
-     - 0.6%
-     - 0.46% (routed run 1, estimate)
-
-The slice figure rests on an SRAM power of 6 mW for each 256x128 SRAM and 4 mW
-for each 256x64 SRAM at full access rate, which are estimates because the kit
-has a typical view only.
-
-Pins
-----
+The table gives the pins of *mqr_top, routed run 2* by edge and interface,
+with the span of their centres measured from the south edge for the west and
+east edges and from the west edge for the north edge. Where two interfaces
+share a span, their pins are interleaved.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Interface
      - Ports
      - Pins
      - Layer
+     - Offsets (um)
    * - west
-     - ``leg_*``, ``fill_*``, ``rej_*``
-     - 262
-     - M4, level with the band
-   * - east
-     - ``mac_*``
-     - 132
-     - M4, level with the slices and the egress logic
+     - legs
+     - ``leg_valid``, ``leg_ready``, ``leg_data``
+     - 130
+     - M4
+     - 219.036 to 251.100
+   * - west
+     - fills
+     - ``fill_valid``, ``fill_ready``, ``fill_data[63:40]`` and ``[11:0]``
+     - 38
+     - M4
+     - 225.948 to 233.820
+   * - west
+     - fills, reserved bits
+     - ``fill_data[39:12]``
+     - 28
+     - M4
+     - 263.964 to 293.724
+   * - west
+     - status
+     - ``rej_valid``, ``rej_ready``, ``rej_data``
+     - 66
+     - M4
+     - 251.292 to 263.772
    * - north
-     - AHB-Lite, ``clk``, ``fab_clk``, ``rst_n``, ``fab_rst_n``, ``scan_*``
-     - 155
-     - M5, ``clk`` at the middle of the edge
+     - top scan chains
+     - ``scan_in[5:0]``
+     - 6
+     - M5
+     - 0.732 to 1.692
+   * - north
+     - slice scan chains, ``u_slice0``
+     - ``scan_in[10:6]``, ``scan_out[10:6]``
+     - 10
+     - M5
+     - 75.228 to 76.956
+   * - north
+     - AHB-Lite inputs
+     - ``HSEL``, ``HADDR``, ``HTRANS[1]``, ``HWRITE``, ``HSIZE``, ``HWDATA``,
+       ``HREADY``
+     - 56
+     - M5
+     - 176.220 to 188.892
+   * - north
+     - slice scan chains, ``u_slice1``
+     - ``scan_in[15:11]``, ``scan_out[15:11]``
+     - 10
+     - M5
+     - 179.292 to 182.940
+   * - north
+     - resets
+     - ``fab_rst_n``, ``rst_n``
+     - 2
+     - M5
+     - 187.548, 319.836
+   * - north
+     - AHB-Lite outputs
+     - ``HRESP``, ``HREADYOUT``, ``HRDATA``
+     - 34
+     - M5
+     - 189.084 to 191.772 and 240.732 to 246.876
+   * - north
+     - clocks
+     - ``fab_clk``, ``clk``
+     - 2
+     - M5
+     - 189.468, 236.700
+   * - north
+     - top scan chains
+     - ``scan_out[5:0]``
+     - 6
+     - M5
+     - 233.628 to 240.540
+   * - north
+     - scan enable
+     - ``scan_en``
+     - 1
+     - M5
+     - 253.020
+   * - north
+     - slice scan chains, ``u_slice2``
+     - ``scan_in[20:16]``, ``scan_out[20:16]``
+     - 10
+     - M5
+     - 285.084 to 286.812
+   * - north
+     - slice scan chains, ``u_slice3``
+     - ``scan_in[25:21]``, ``scan_out[25:21]``
+     - 10
+     - M5
+     - 390.108 to 391.836
+   * - north
+     - AHB-Lite inputs, unused
+     - ``HTRANS[0]``, ``HPROT``, ``HBURST``
+     - 8
+     - M5
+     - 469.020 to 472.668
+   * - east
+     - MAC
+     - ``mac_valid``, ``mac_ready``, ``mac_data``, ``mac_sop``, ``mac_eop``
+     - 132
+     - M4
+     - 139.932 to 175.068
 
-The pins of one edge stand at least 0.192 um apart. Their order along an edge
-is chosen by the pin placer and is not yet fixed, so it can still change from
-one layout to the next. The budgets of the top's ports are given in *Plan of
-pahang-mqr*, section Budgets.
+The west pins lie level with the band (218.97 to 293.76 um) and the east pins
+level with the upper ring buffer. The scan ports of
+each slice's chains stand over that slice's own scan pins. Nothing reads the
+36 inputs ``fill_data[39:12]``, ``HTRANS[0]``, ``HPROT`` and ``HBURST``
+(*Interface of pahang-mqr*, sections Fill word and AHB-Lite slave), so the
+placer put them where the edge had room.
 
-Slice pins
-~~~~~~~~~~
+Port budgets
+------------
 
-All four slices are placed R0 and share one pin order, the order of the table
-in *Interface of pahang-mqr*, section Slice ports, from west to east with bit 0
-of each bus first. The 345 pins are on M5 along the north edge of the slice, at
-a pitch of 0.144 um, from 19.92 to 74.57 um, and skip the slice's M5 supply
-straps. The slices stand on a grid of 0.432 um, so that each pin of each copy
-falls on one of the top's M5 tracks.
+Top ports
+~~~~~~~~~
+
+Each budget of the top is the delay outside the block, counted from the mean
+clock arrival at the top's registers, as a maximum and a minimum. Each input
+is taken as driven by a ``BUFx4`` and each port as loaded with 4 fF. The top's
+constraints and its sign-off configuration give the same figures for every port
+but the resets. For those the configuration lists no budget in ``func`` and the
+tester's 3.0 ns in ``shift``, while the constraints bound them as the table
+gives. The inside budgets that
+follow are derived in *Plan of pahang-mqr*, section Budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, max / min (ps)
+     - ``shift``, max / min (ps)
+   * - ``leg_*``, ``fill_*``
+     - ``clk``
+     - 520 / 0
+     - 3000 / 0
+   * - ``rej_*``
+     - ``clk``
+     - 470 / 0
+     - 3000 / 0
+   * - ``mac_*``
+     - ``clk``
+     - 415 / 0
+     - 3000 / 0
+   * - AHB-Lite (``H*``)
+     - ``fab_clk``
+     - 2000 / 0
+     - 3000 / 0
+   * - ``scan_en``, and ``scan_in`` and ``scan_out`` but bit 5
+     - ``clk``
+     - 100 / 0
+     - 3000 / 0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``fab_clk``
+     - 100 / 0
+     - 3000 / 0
+   * - ``rst_n``, ``fab_rst_n``
+     - own domain's
+     - 1034.3 ps to the first synchronizer stage, no hold
+     - as in ``func``
+
+In ``func`` the scan ports and ``scan_en`` keep a budget of 100 ps, so that
+their wires stay short and the buffer tree of ``scan_en`` reaches every scan
+flop within one ``clk`` period. In ``shift`` every port carries the tester's
+3.0 ns. The reset pins are bounded to the first synchronizer stage with the
+clock latency ignored, and the second stage takes up the metastability.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -486,6 +585,186 @@ Note these points about the budgets.
   gates. Each figure must then stay inside the After column, or the budget is
   revised and the slice is built again.
 
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Source
+   * - ``clk``
+     - 1.0343 ns (966.8 MHz)
+     - 10 ns
+     - three times the MAC's 322.27 MHz reference
+   * - ``fab_clk``
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - the AHB clock (HCLK)
+
+The two clocks are asynchronous. The top's SDC bounds each path between them
+by a datapath-only maximum delay of one ``clk`` period and checks no hold
+across them, because each such path ends in a two-flop synchronizer or carries
+handshake data that is held until the synchronized control bit takes it. The
+chip's constraints must not time these paths as synchronous. Both clocks carry
+30 ps of setup and 8 ps of hold uncertainty.
+
+Clock tree across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has its own clock tree, with an insertion delay *L*\ :sub:`s` from
+its ``clk`` pin to the mean arrival at its registers. The top's tree delivers
+each slice's clock pin early by *L*\ :sub:`s`, so that the registers of both
+levels see the same mean arrival. The top's clock tree step reads
+*L*\ :sub:`s` at SS and FF from the report of the slice's routing step
+(``build/risk_slice/reports/10_route.latency.rpt``), so a rebuilt slice
+carries its own figure into the top without an edit.
+
+Each slice's clock passes a root clock gate in the lowest band row above the
+slice's clock pin. The gate opens on a dispatch to the slice and closes 16
+cycles after the slice goes idle. The top's own registers sit behind branch
+gates and leaf gates, which are described in *Plan of pahang-mqr*, section
+Clock gating at the top. ``scan_en`` opens every gate in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - slice insertion delay *L*\ :sub:`s`, as the top's clock tree step read it
+     - 227.8
+     - 127.9
+   * - mean arrival at the top's registers after routing
+     - 430.4
+     - 234.1
+   * - slice clock pins, arrival plus *L*\ :sub:`s` less the top's mean, ``u_slice0`` to ``u_slice3``
+     - +1.9, +1.6, +3.0, +2.2
+     - +5.5, +5.3, +4.5, +5.5
+   * - flat skew over every register of both levels
+     - 30.2
+     - 29.1
+
+The first row is the figure that the top's clock tree step read, the next
+two are the top's routing step's own, and the last is from ``make
+own-clock-skew`` on the routed levels of both. The slice clock pins land 1.6 to
+5.5 ps late against the top's mean, within the 20 ps that the plan allows for
+matching *L*\ :sub:`s`. The skew limit of 100 ps across both levels (*Plan of
+pahang-mqr*, section Insertion delay and skew) is met with 30.2 ps at SS and
+29.1 ps at FF.
+
+Note that the routing step's line also gives a spread "across the levels" of
+135.1 ps at SS and 73.2 ps at FF. That line counts the clock pins of the two
+ring-buffer SRAMs among the registers, and the earliest arrival it gives
+(311.3 ps at SS) is one of them, so that spread is not the skew that the
+limit bounds.
+The flat check counts the flops of both levels only.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Synchronizer
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - ``u_main_reset_sync``, two flops
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 4 ``fab_clk`` cycles
+     - ``u_fab_reset_sync``, two flops
+
+Both resets are active low and may be asserted and released at any time. Each
+synchronizer samples its reset pin as data, so all other flops see a
+synchronous reset. The clock of a domain must therefore run while its reset is
+asserted, and the outputs reach their idle values from the fifth edge after the
+pin falls. The main reset reaches the slices through one band register.
+
+After ``rst_n`` rises, the records of all instruments are cleared, and
+``leg_ready`` and ``fill_ready`` rise 256 to 300 ``clk`` cycles later.
+Software on the AHB side polls READY in the STATUS register (address 0x10000)
+before its first record access. The minimum lengths and the effect of each
+reset are given in *Interface of pahang-mqr*, section Resets.
+
+Power
+-----
+
+The block has one supply, VDD and VSS.
+
+Supply pins
+~~~~~~~~~~~
+
+The top's supply pins are the landings of its bumps on M9. The bump array is
+19 x 6 bumps, centred on the die, at a pitch of 25 um along a row and 50 um
+between rows. VDD and VSS alternate along each row, so each rail's bumps stand
+50 um apart both ways, 60 for VDD and 54 for VSS. The first VDD bump is
+centred at (11.68, 22.96) um. Each bump lands on the two M9 straps of its rail
+under its 16 um pad, 5 um either side of its centre, and each landing is a pin
+shape of 1.6 x 16 um, 120 for VDD and 108 for VSS. The M9 straps are 1.6 um
+wide at a pitch of 10 um. ``build/mqr_top/bumps.csv`` lists three feed points
+on each landing as net, layer, x and y, 684 in all.
+
+The slice's supply pins are its M6 straps, 39 for VDD and 39 for VSS. Each is
+0.288 um wide and runs across the whole width of the slice. They come in pairs
+at a pitch of 5.4 um, VSS below VDD with 0.096 um between them. The first VSS
+strap lies at 2.529 to 2.817 um and the first VDD strap at 2.913 to 3.201 um
+above the slice's south edge, and the last VDD strap at 208.113 to
+208.401 um. The top's M8 straps lie over them and join them through M7 where
+the M7 straps cross, and the top's grid carries power on M8 and M9 from the
+bumps.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static IR-drop limit is 3% of the supply on each rail. The drops of the
+two levels add, so the limit is split between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Allocation
+     - Measured
+     - Run
+   * - top grid, bumps to the slices' M6 pins
+     - 2.4%
+     - 1.17% (8.18 mV)
+     - *mqr_top, sign-off run 2*, on the layout of *mqr_top, routed run 1*
+   * - slice grid
+     - 0.6%
+     - 0.46%
+     - *risk_slice, sign-off run 3*
+   * - both
+     - 3%
+     - 1.63%, the sum of the two
+     -
+
+The top's figure comes from the layout before the top's clock gates, and the
+slice's from the layout before its rebuild against the new port budgets. A
+sign-off run of the current layouts may replace both. The project's own check
+of the sum was not run on these figures. Both rest on an SRAM power of 6 mW
+for each 256x128 SRAM and 4 mW for each 256x64 SRAM at full access rate, which
+are estimates because the kit has a typical view only.
+
+Idle power
+----------
+
+With clocks running and no traffic the standard-cell power must be at most 15%
+of the workload's. On *mqr_top, routed run 2* at the typical corner it is
+1.66 mW at idle against 47.52 mW in the workload, 3.5% (``make
+own-idle-power``). The activity comes from the bench's workload run and from
+the idle window at the end of its idle run, the power from the routed
+netlists of both levels with extracted parasitics, and the SRAMs are left out.
+Before the top's clock gates the idle figure was 9.50 mW against 50.41 mW,
+18.9% (*Own checks, run 1*, on *mqr_top, routed run 1*).
+
 Scan
 ----
 
@@ -509,42 +788,39 @@ a scan flop on a chain. In ``func`` the SDC holds ``scan_en`` at 0, and in
      - slices 0 to 3, five chains each on ``clk``
      - 997
 
-The slice chains are from routed run 1 and the top's from placed run 1. ASAP7's
-scan flop has only an inverted output, so a chain inverts the shifted data once
-for each flop on it. A chain of odd length returns its input inverted. In
-shift the top's ports and the slice's data ports are budgeted 3.0 ns outside
-their block, and the slice's scan ports 3.14 ns in and 3.19 ns out (Slice port
-budgets). In ``func`` the top's scan ports and ``scan_en`` keep a 100 ps
-budget, so that their wires stay short.
+The chain lengths are those of the stitch steps of *mqr_top, routed run 2* and
+of the slice that it holds. ASAP7's scan flop has only an inverted output, so a
+chain inverts the shifted data once for each flop on it. A chain of odd length
+returns its input inverted. The slice's scan ports are budgeted 3.14 ns in and
+3.19 ns out in ``shift`` (Slice port budgets).
 
 The chains are stitched in the layout, and ``scan_out`` is 0 in the RTL. A
-shift simulation through all 26 chains of the routed levels flushes every one
-of the 25,267 scan flops (*Own checks, run 1*).
-
-Idle power
-----------
-
-With clocks running and no traffic the standard-cell power must be at most 15%
-of the workload's. On the routed levels at the typical corner it is 18.9%
-(9.5 mW idle against 50.4 mW, *Own checks, run 1*), so the limit is missed.
-The slices' root gates stop their clocks when idle, but the top's own
-registers have no leaf gates and are clocked on every cycle.
+shift simulation through all 26 chains flushed every one of the 25,267 scan
+flops on the layouts of *mqr_top, routed run 1* (*Own checks, run 1*). It has
+not been run on routed run 2.
 
 Open items
 ----------
 
-* The top's power and IR-drop checks cannot run: the locked limits give a
-  macro power to ``fakeram_256x64``, which lies only inside the slices, and the
-  sign-off command refuses it at the top. The top's drop and the sum of both
-  levels' drops are unmeasured.
-* Idle power misses its limit (18.9% against 15%).
-* Under its new minimum budget on ``scan_in`` the routed slice misses hold by
-  1.9 ps at FF, until its next layout.
-* The slice port budgets have not yet been checked by flat timing on the top
-  rebuilt with clock gates.
-* The top has no target for its own LEF abstract and Liberty view.
-* The sign-off DRC deck ran on 44 of the slice's 220 windows, and antennas are
-  not checked because the kit has no antenna rules.
-* Under contention at one slice's status slots the header latency reached
-  its limit of 15 cycles in one draw of the latency run.
+* No whole sign-off of the current layouts is recorded. The top's last one,
+  *mqr_top, sign-off run 2*, ran on the layout of routed run 1 and failed
+  ``levels`` and ``record`` because the design and bench changed while it
+  ran. The slice rebuilt against its new port budgets has no sign-off record.
+* The top's IR drop was measured only on the layout before its clock gates,
+  and the project's check of the sum of both levels was not run.
+* Under its new minimum budget on ``scan_in`` the slice of *risk_slice, routed
+  run 1* missed hold by 1.9 ps at FF. No record yet shows the rebuilt slice
+  alone meeting that budget, although flat timing of routed run 2 shows no
+  negative slack and a boundary hold of at least 52 ps.
+* ``make own-slice-budget`` has not been run on the top with clock gates.
+* ``make views`` has not been run on the layouts of *mqr_top, routed run 2*,
+  so the hand-off views are not yet those of the current layouts, and ``make
+  views-check`` has not checked them.
+* The scan shift simulation has not been run on routed run 2.
+* The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
+  routed run 1*, and antennas are not checked because the kit has no antenna
+  rules.
+* Under contention at one slice's status slots the header latency reached 15
+  cycles in one simulator and 18 in the other, against a limit of 15 that
+  holds without contention (*Plan of pahang-mqr*, section Pipeline).
 * SRAM timing and power rest on the kit's typical-only SRAM model.

@@ -217,8 +217,11 @@ each sees every earlier one.
   another of its key costs one cycle of the slice's pipeline, and every later
   spacing none; in a chain of legs of one key one cycle apart, each leg adds
   one more cycle. Legs of different keys in one slice cost nothing, up to the
-  slice's six leg credits with no fills or record accesses among them. The
-  result is the same as if each leg had been processed alone.
+  slice's six leg credits with no fills or record accesses among them. Each
+  leg or fill also holds one of the slice's six status slots from its
+  dispatch to its decision, ten edges, so a seventh request to one slice
+  within 11 cycles waits for a slot. The result is the same as if each leg
+  had been processed alone.
 * Legs and fills of one key: each link is in order. Between the two links the
   order is free, and each outcome equals processing them one at a time in
   some order.
