@@ -62,15 +62,16 @@ set outside [at_mean_arrival clk]
 set func_mode [expr {$mode eq "func"}]
 
 # Each budget is the worst of the four slice copies in flat timing of both
-# routed levels, at SS and FF, with 50 ps added to the maximum and 20 ps
-# taken from the minimum, rounded outward to 5 ps. The margins leave room
-# for the top's rebuild with clock gates above the slices, which moves the
-# band registers' clock arrival, and for hold that reads worse flat than
-# alone. The minimum serves both modes. Shift keeps 3.0 ns on the data ports.
+# routed levels, at SS and FF, over the top before and after its clock
+# gates, with 50 ps added to the maximum and 20 ps taken from the minimum
+# (for outputs, the minimum is the time after the edge that the top's hold
+# needs, negated), rounded outward to 5 ps. The margins also cover hold that
+# reads worse flat than alone. The minimum serves both modes. Shift keeps
+# 3.0 ns on the data ports.
 
-# Leg requests, flat 265.1 ps late and 24.4 ps early
+# Leg requests, flat 294.4 ps late and 24.4 ps early
 set port_group [get_ports {dsp_valid dsp_row* dsp_bank dsp_payload* dsp_tag*}]
-set_input_delay {*}$outside -max [expr {$func_mode ? 320.0 : 3000.0}] $port_group
+set_input_delay {*}$outside -max [expr {$func_mode ? 345.0 : 3000.0}] $port_group
 set_input_delay {*}$outside -min 0.0 $port_group
 
 # Fill requests, flat 284.6 and 23.4 ps
@@ -78,38 +79,38 @@ set port_group [get_ports {fil_valid fil_row* fil_bank fil_payload*}]
 set_input_delay {*}$outside -max [expr {$func_mode ? 335.0 : 3000.0}] $port_group
 set_input_delay {*}$outside -min 0.0 $port_group
 
-# Record access requests, flat 230.2 and 23.5 ps
+# Record access requests, flat 274.0 and 23.5 ps
 set port_group [get_ports cfg_req_*]
-set_input_delay {*}$outside -max [expr {$func_mode ? 285.0 : 3000.0}] $port_group
+set_input_delay {*}$outside -max [expr {$func_mode ? 325.0 : 3000.0}] $port_group
 set_input_delay {*}$outside -min 0.0 $port_group
 
-# Record access responses, flat 220.0 and -23.6 ps
+# Record access responses, flat 220.0 and -34.5 ps
 set port_group [get_ports cfg_rsp_*]
 set_output_delay {*}$outside -max [expr {$func_mode ? 270.0 : 3000.0}] $port_group
-set_output_delay {*}$outside -min -45.0 $port_group
+set_output_delay {*}$outside -min -55.0 $port_group
 
-# Decisions, flat 411.1 and 28.4 ps
+# Decisions, flat 411.1 and -34.3 ps
 set port_group [get_ports res_*]
 set_output_delay {*}$outside -max [expr {$func_mode ? 465.0 : 3000.0}] $port_group
-set_output_delay {*}$outside -min 5.0 $port_group
+set_output_delay {*}$outside -min -55.0 $port_group
 
-# Credits and status, flat 356.1 and 19.2 ps
+# Credits and status, flat 356.1 and 10.6 ps
 set port_group [get_ports {dsp_credit fil_credit busy clear_done}]
 set_output_delay {*}$outside -max [expr {$func_mode ? 410.0 : 3000.0}] $port_group
-set_output_delay {*}$outside -min -5.0 $port_group
+set_output_delay {*}$outside -min -10.0 $port_group
 
-# Reset, flat 213.4 and 33.0 ps
+# Reset, flat 285.9 and 30.8 ps
 set port_group [get_ports rst_n]
-set_input_delay {*}$outside -max [expr {$func_mode ? 265.0 : 3000.0}] $port_group
+set_input_delay {*}$outside -max [expr {$func_mode ? 340.0 : 3000.0}] $port_group
 set_input_delay {*}$outside -min 10.0 $port_group
 
 # Scan
 # In shift the top's scan pins carry the tester's 3.0 ns, and the wire to
 # the slice comes on top of it. scan_en is held in both modes and takes the
-# budget of scan_in. Flat 193.6 and -1.3 ps in, 232.7 and 41.5 ps out in
-# func, 3087.3 and -3.7 ps in, 3139.0 and 43.9 ps out in shift.
+# budget of scan_in. Flat 195.9 and -1.3 ps in, 232.7 and 41.5 ps out in
+# func, 3092.6 and -3.7 ps in, 3139.0 and 43.9 ps out in shift.
 set port_group [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max [expr {$func_mode ? 245.0 : 3140.0}] $port_group
+set_input_delay {*}$outside -max [expr {$func_mode ? 250.0 : 3145.0}] $port_group
 set_input_delay {*}$outside -min -25.0 $port_group
 set port_group [get_ports scan_out*]
 set_output_delay {*}$outside -max [expr {$func_mode ? 285.0 : 3190.0}] $port_group

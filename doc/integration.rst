@@ -355,11 +355,10 @@ clock latency ignored, and the second stage takes up the metastability.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-Each port group of the slice has a budget of its own, set once from flat
-timing of both routed levels: *mqr_top, routed run 1* with its four copies of
-the layout of *risk_slice, routed run 1*. Budgets count from the mean clock
-arrival at the slice's registers. Each input is taken as driven by a ``BUFx4``
-and each output as loaded with 4 fF.
+Each port group of the slice has a budget of its own, set from flat timing
+of both routed levels. Budgets count from the mean clock arrival at the
+slice's registers. Each input is taken as driven by a ``BUFx4`` and each output
+as loaded with 4 fF.
 
 ``make own-slice-budget`` reads both netlists, each slice copy with its own
 parasitics, in ``func`` and ``shift`` at SS and FF. For each copy and group it
@@ -371,18 +370,22 @@ clock arrival:
 * for an output, the time by which the top's loads of the pin need the data
   and the earliest time at which they may see it change, turned into output
   delays with the clock uncertainty taken off, because the slice's own
-  analysis applies it again.
+  analysis applies it again. A lower output minimum asks the slice to hold
+  its data longer.
 
 Measuring at the top's cells rather than at the pin puts both minimum figures
 on the safe side, and leaves the maximum figures short by the top's wire stub
 to the pin.
 
-We take the worst of the four copies, add 50 ps to the maximum, take 20 ps
-from the minimum, and round outward to 5 ps. The top is to be rebuilt with
-clock gates above the slices, which moves the band registers' clock arrival by
-some tens of ps before its tree is balanced again, and hold inside a block
-reads 4 to 6 ps worse flat than alone, so the minimum keeps a margin as well as
-the maximum. Figures are in ps, as maximum / minimum.
+The budgets were first set from *mqr_top, routed run 1*, the top before its
+clock gates. The gated top of *mqr_top, routed run 2* moved the band's
+return registers behind the band gates, which later clock asks 63 ps more
+hold of the decisions, and its reset path came 73 ps later, both past the
+first budgets. The budgets below therefore take the worst over both tops and
+the four copies of each, the maximum at SS and the minimum at FF, add 50 ps to
+the maximum, take 20 ps from the minimum, and round outward to 5 ps. Hold
+inside a block reads 4 to 6 ps worse flat than alone, so the minimum keeps a
+margin as well as the maximum. Figures are in ps, as maximum / minimum.
 
 .. list-table::
    :header-rows: 1
@@ -390,110 +393,77 @@ the maximum. Figures are in ps, as maximum / minimum.
    * - Ports
      - Direction
      - Before
-     - Flat, SS
-     - Flat, FF
+     - Flat, routed run 1
+     - Flat, routed run 2
      - After
-     - Margin
    * - leg requests, ``dsp_*``
      - in
      - 568.9 / 0
-     - 265.1 / 61.9
-     - 123.5 / 24.4
-     - 320 / 0
-     - 54.9 / 24.4
+     - 265.1 / 24.4
+     - 294.4 / 26.2
+     - 345 / 0
    * - fill requests, ``fil_*``
      - in
      - 568.9 / 0
-     - 284.6 / 62.9
-     - 131.8 / 23.4
+     - 284.6 / 23.4
+     - 238.4 / 25.9
      - 335 / 0
-     - 50.4 / 23.4
    * - record access requests, ``cfg_req_*``
      - in
      - 568.9 / 0
-     - 230.2 / 61.9
-     - 104.8 / 23.5
-     - 285 / 0
-     - 54.8 / 23.5
+     - 230.2 / 23.5
+     - 274.0 / 26.0
+     - 325 / 0
    * - record access responses, ``cfg_rsp_*``
      - out
      - 568.9 / 0
      - 220.0 / -23.6
-     - 111.6 / -8.1
-     - 270 / -45
-     - 50.0 / 21.4
+     - 208.3 / -34.5
+     - 270 / -55
    * - decisions, ``res_*``
      - out
      - 568.9 / 0
-     - 411.1 / 46.1
-     - 202.7 / 28.4
-     - 465 / 5
-     - 53.9 / 23.4
+     - 411.1 / 28.4
+     - 216.2 / -34.3
+     - 465 / -55
    * - credits and status
      - out
      - 568.9 / 0
-     - 356.1 / 31.6
-     - 176.9 / 19.2
-     - 410 / -5
-     - 53.9 / 24.2
+     - 356.1 / 19.2
+     - 289.8 / 10.6
+     - 410 / -10
    * - reset, ``rst_n``
      - in
      - 568.9 / 0
-     - 213.4 / 77.7
-     - 93.4 / 33.0
-     - 265 / 10
-     - 51.6 / 23.0
+     - 213.4 / 33.0
+     - 285.9 / 30.8
+     - 340 / 10
    * - scan, ``scan_en`` and ``scan_in``
      - in
      - 568.9 / 0
-     - 193.6 / 11.5
-     - 142.3 / -1.3
-     - 245 / -25
-     - 51.4 / 23.7
+     - 193.6 / -1.3
+     - 195.9 / 1.8
+     - 250 / -25
    * - scan, ``scan_out``
      - out
      - 568.9 / 0
-     - 232.7 / 84.9
-     - 162.8 / 41.5
+     - 232.7 / 41.5
+     - 172.9 / 41.5
      - 285 / 20
-     - 52.3 / 21.5
 
 In ``shift`` the flat figures of every group but scan equal those of
 ``func``, because the same band registers launch and capture them. Those
 groups keep 3.0 ns as their maximum and take their ``func`` minimum. The scan
 ports carry the tester's 3.0 ns at the top's pins and the wire to the slice
-on top of it, so their maximum goes above 3.0 ns.
+on top of it, so their maximum goes above 3.0 ns: 3145 / -25 ps in (flat
+3092.6 / -3.7 ps) and 3190 / 20 ps out (flat 3139.0 / 43.9 ps).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Direction
-     - Before
-     - Flat, SS
-     - Flat, FF
-     - After
-     - Margin
-   * - scan, ``scan_en`` and ``scan_in``
-     - in
-     - 3000 / 0
-     - 3087.3 / 12.5
-     - 3036.7 / -3.7
-     - 3140 / -25
-     - 52.7 / 21.3
-   * - scan, ``scan_out``
-     - out
-     - 3000 / 0
-     - 3139.0 / 83.9
-     - 3068.4 / 43.9
-     - 3190 / 20
-     - 51.0 / 23.9
-
-``make own-slice-alone`` times the routed slice alone with the new
-constraints. The table gives its worst slack for each group in ``func``, and
-the budgets that the routed slice meets as it stands (the maximum plus the
-setup slack, the minimum less the hold slack). Setup is tighter at SS and hold
-at FF in every group, and ``shift`` gives the same hold slack.
+``make own-slice-alone`` times the routed slice of *risk_slice, sign-off run
+5* alone with these constraints. The table gives its worst slack for each
+group in ``func``, and the budgets that the routed slice meets as it stands
+(the maximum plus the setup slack, the minimum less the hold slack). Setup is
+tighter at SS and hold at FF in every group, and ``shift`` gives the same hold
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -506,84 +476,62 @@ at FF in every group, and ``shift`` gives the same hold slack.
      - Smallest minimum met
    * - leg requests
      - in
-     - 455.2
-     - 16.9
-     - 775.2
-     - -16.9
+     - 434.6
+     - 8.2
+     - 779.6
+     - -8.2
    * - fill requests
      - in
-     - 446.6
-     - 19.3
-     - 781.6
-     - -19.3
+     - 447.4
+     - 17.1
+     - 782.4
+     - -17.1
    * - record access requests
      - in
-     - 497.0
-     - 20.3
-     - 782.0
-     - -20.3
+     - 461.6
+     - 14.0
+     - 786.6
+     - -14.0
    * - record access responses
      - out
-     - 423.0
-     - 28.7
-     - 693.0
-     - -73.7
+     - 255.0
+     - 51.2
+     - 525.0
+     - -106.2
    * - decisions
      - out
-     - 307.4
-     - 62.0
-     - 772.4
-     - -57.0
+     - 225.8
+     - 45.2
+     - 690.8
+     - -100.2
    * - credits and status
      - out
-     - 378.0
-     - 58.4
-     - 788.0
-     - -63.4
+     - 372.5
+     - 61.2
+     - 782.5
+     - -71.2
    * - reset
      - in
-     - 535.4
-     - 31.2
-     - 800.4
-     - -21.2
+     - 483.9
+     - 21.7
+     - 823.9
+     - -11.7
    * - scan inputs
      - in
-     - 530.7
-     - -1.9
-     - 775.7
-     - -23.1
+     - 463.8
+     - 17.0
+     - 713.8
+     - -42.0
    * - scan outputs
      - out
-     - 466.8
-     - 74.3
-     - 751.8
-     - -54.3
+     - 499.5
+     - 72.9
+     - 784.5
+     - -52.9
 
-Note these points about the budgets.
-
-* Every new maximum leaves the routed slice at least 307 ps of setup slack.
-* The minimum of -25 ps on ``scan_in`` leaves the routed slice 1.9 ps short of
-  hold at FF on its five scan inputs, in both modes, while flat timing of the
-  same paths holds by 38.8 ps. A partial sign-off of the routed slice with
-  the new constraints (``--only sdc,slack``) agrees, with -1.96 ps at two
-  endpoints, and its constraints check passes with the new port entries. The
-  slice's next layout must repair these paths against the new minimum, and
-  until then the slice fails hold there.
-* ``scan_en`` is held in both modes at both levels, so its budget is never
-  timed. It takes the budget of ``scan_in``.
-* Against flat timing through the same pins, the slice alone now reads less
-  slack in every group, mode and corner, by 15.8 ps or more. Outputs come
-  closest, because the timer counts an output delay from the late clock
-  arrival of the reference register for setup and from its early arrival for
-  hold. That gives back up to 15 ps of the setup margin at SS and up to 8 ps
-  of the hold margin at FF.
-* The first budget's minimum of 0 was close for the data inputs and the
-  reset, which arrive 23 to 33 ps after the mean clock arrival at FF. The
-  outputs gain a real minimum, down to -45 ps for the record access
-  responses.
-* ``make own-slice-budget`` must be run again on the top rebuilt with clock
-  gates. Each figure must then stay inside the After column, or the budget is
-  revised and the slice is built again.
+Every budget leaves the routed slice at least 225 ps of setup slack and 8 ps
+of hold slack, and flat timing of the same paths at every copy passes in both
+modes at SS and FF.
 
 Clocks
 ------

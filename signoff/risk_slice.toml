@@ -25,7 +25,7 @@ sdc = ["constraints/risk_slice.sdc"]
 [[timing.port]]
 name = ["dsp_valid", "dsp_row*", "dsp_bank", "dsp_payload*", "dsp_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.32]
+input_ns = [0.0, 0.345]
 
 [[timing.port]]
 name = ["fil_valid", "fil_row*", "fil_bank", "fil_payload*"]
@@ -35,32 +35,32 @@ input_ns = [0.0, 0.335]
 [[timing.port]]
 name = ["cfg_req_*"]
 modes = ["func"]
-input_ns = [0.0, 0.285]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["cfg_rsp_*"]
 modes = ["func"]
-output_ns = [-0.045, 0.27]
+output_ns = [-0.055, 0.27]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.005, 0.465]
+output_ns = [-0.055, 0.465]
 
 [[timing.port]]
 name = ["dsp_credit", "fil_credit", "busy", "clear_done"]
 modes = ["func"]
-output_ns = [-0.005, 0.41]
+output_ns = [-0.01, 0.41]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.01, 0.265]
+input_ns = [0.01, 0.34]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [-0.025, 0.245]
+input_ns = [-0.025, 0.25]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -85,17 +85,17 @@ input_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["cfg_rsp_*"]
 modes = ["shift"]
-output_ns = [-0.045, 3.0]
+output_ns = [-0.055, 3.0]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["shift"]
-output_ns = [0.005, 3.0]
+output_ns = [-0.055, 3.0]
 
 [[timing.port]]
 name = ["dsp_credit", "fil_credit", "busy", "clear_done"]
 modes = ["shift"]
-output_ns = [-0.005, 3.0]
+output_ns = [-0.01, 3.0]
 
 [[timing.port]]
 name = ["rst_n"]
@@ -105,7 +105,7 @@ input_ns = [0.01, 3.0]
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
-input_ns = [-0.025, 3.14]
+input_ns = [-0.025, 3.145]
 
 [[timing.port]]
 name = ["scan_out*"]
