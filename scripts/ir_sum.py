@@ -26,8 +26,11 @@ def level_drop(path, name):
         fail(f"{path}: the ir check did not run")
     if check.get("status") not in ("pass", "fail"):
         fail(f"{path}: the ir check ended as {check.get('status')!r}")
+    # A figure of the report is an object whose value is the number.
     drop = check.get("figures", {}).get("ir_drop_pct")
-    if not isinstance(drop, (int, float)):
+    if isinstance(drop, dict):
+        drop = drop.get("value")
+    if not isinstance(drop, (int, float)) or isinstance(drop, bool):
         fail(f"{path}: no ir_drop_pct figure")
     return float(drop)
 
