@@ -10,10 +10,11 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed. The current top is *mqr_top, routed run 2*, which has
-the top's clock gates and holds the slice rebuilt against its new port
-budgets. Figures in this note come from that run unless another run is named.
-The block is not signed off (see Open items).
+Both levels are routed. The current layouts are those of *mqr_top, sign-off
+run 3* and *risk_slice, sign-off run 5*: the top with its clock gates, holding
+the slice rebuilt against its port budgets. The pin tables were read from
+*mqr_top, routed run 2*, whose pins the floorplan scripts place the same way
+in every build. The block is not signed off (see Open items).
 
 Hand-off files
 --------------
@@ -531,7 +532,11 @@ slack.
 
 Every budget leaves the routed slice at least 225 ps of setup slack and 8 ps
 of hold slack, and flat timing of the same paths at every copy passes in both
-modes at SS and FF.
+modes at SS and FF. On the final top (*mqr_top, sign-off run 3*) every flat
+figure lies inside its budget but the reset's, which arrives at 378.1 ps at SS
+against 340 ps. The slice alone meets its reset input up to 823.9 ps, so this
+fails no check, but the reset budget must be widened, or the top's reset path
+held to it, before the budgets are handed on.
 
 Clocks
 ------
@@ -583,32 +588,28 @@ Clock gating at the top. ``scan_en`` opens every gate in ``shift``.
      - SS
      - FF
    * - slice insertion delay *L*\ :sub:`s`, as the top's clock tree step read it
-     - 227.8
-     - 127.9
+     - 233.2
+     - 134.5
    * - mean arrival at the top's registers after routing
-     - 430.4
-     - 234.1
+     - 443.4
+     - 243.9
    * - slice clock pins, arrival plus *L*\ :sub:`s` less the top's mean, ``u_slice0`` to ``u_slice3``
-     - +1.9, +1.6, +3.0, +2.2
-     - +5.5, +5.3, +4.5, +5.5
+     - +8.3, -0.1, +5.9, +5.6
+     - +15.1, +5.6, +10.7, +10.6
    * - flat skew over every register of both levels
-     - 30.2
-     - 29.1
+     - 30.0
+     - 39.1
 
 The first row is the figure that the top's clock tree step read, the next
 two are the top's routing step's own, and the last is from ``make
-own-clock-skew`` on the routed levels of both. The slice clock pins land 1.6 to
-5.5 ps late against the top's mean, within the 20 ps that the plan allows for
-matching *L*\ :sub:`s`. The skew limit of 100 ps across both levels (*Plan of
-pahang-mqr*, section Insertion delay and skew) is met with 30.2 ps at SS and
-29.1 ps at FF.
-
-Note that the routing step's line also gives a spread "across the levels" of
-135.1 ps at SS and 73.2 ps at FF. That line counts the clock pins of the two
-ring-buffer SRAMs among the registers, and the earliest arrival it gives
-(311.3 ps at SS) is one of them, so that spread is not the skew that the
-limit bounds.
-The flat check counts the flops of both levels only.
+own-clock-skew`` on the routed levels of both (*Own checks, run 2*), all on
+*mqr_top, sign-off run 3*. The slice clock pins land -0.1 to +15.1 ps against
+the top's mean, within the 20 ps that the plan allows for matching
+*L*\ :sub:`s`. The skew limit of 100 ps across both levels (*Plan of
+pahang-mqr*, section Insertion delay and skew) is met with 30.0 ps at SS and
+39.1 ps at FF. The ring-buffer SRAMs are clocked about 100 ps ahead of the
+top's gated registers, which the flat check leaves out as memories and the
+sign-off timing covers.
 
 Resets
 ------
@@ -684,20 +685,18 @@ two levels add, so the limit is split between them.
    * - top grid, bumps to the slices' M6 pins
      - 2.4%
      - 1.17% (8.18 mV)
-     - *mqr_top, sign-off run 2*, on the layout of *mqr_top, routed run 1*
+     - *mqr_top, sign-off run 3*, its power and IR checks run alone with the
+       slice's report in place
    * - slice grid
      - 0.6%
-     - 0.46%
-     - *risk_slice, sign-off run 3*
+     - 0.50% (3.47 mV)
+     - *risk_slice, sign-off run 5*
    * - both
      - 3%
-     - 1.63%, the sum of the two
-     -
+     - 1.66%
+     - ``make own-ir-sum``, *Own checks, run 2*
 
-The top's figure comes from the layout before the top's clock gates, and the
-slice's from the layout before its rebuild against the new port budgets. A
-sign-off run of the current layouts may replace both. The project's own check
-of the sum was not run on these figures. Both rest on an SRAM power of 6 mW
+Both rest on an SRAM power of 6 mW
 for each 256x128 SRAM and 4 mW for each 256x64 SRAM at full access rate, which
 are estimates because the kit has a typical view only.
 
@@ -705,9 +704,10 @@ Idle power
 ----------
 
 With clocks running and no traffic the standard-cell power must be at most 15%
-of the workload's. On *mqr_top, routed run 2* at the typical corner it is
-1.66 mW at idle against 47.52 mW in the workload, 3.5% (``make
-own-idle-power``). The activity comes from the bench's workload run and from
+of the workload's. On the layouts of *mqr_top, sign-off run 3* at the typical
+corner it is 1.546 mW at idle against 47.416 mW in the workload, 3.26% (``make
+own-idle-power``, *Own checks, run 2*), and 4.59% at the slow corner for
+reference. The activity comes from the bench's workload run and from
 the idle window at the end of its idle run, the power from the routed
 netlists of both levels with extracted parasitics, and the SRAMs are left out.
 Before the top's clock gates the idle figure was 9.50 mW against 50.41 mW,
@@ -744,31 +744,23 @@ returns its input inverted. The slice's scan ports are budgeted 3.14 ns in and
 
 The chains are stitched in the layout, and ``scan_out`` is 0 in the RTL. A
 shift simulation through all 26 chains flushed every one of the 25,267 scan
-flops on the layouts of *mqr_top, routed run 1* (*Own checks, run 1*). It has
-not been run on routed run 2.
+flops on the layouts of *mqr_top, sign-off run 3* (*Own checks, run 2*).
 
 Open items
 ----------
 
-* No whole sign-off of the current layouts is recorded. The top's last one,
-  *mqr_top, sign-off run 2*, ran on the layout of routed run 1 and failed
-  ``levels`` and ``record`` because the design and bench changed while it
-  ran. The slice rebuilt against its new port budgets has no sign-off record.
-* The top's IR drop was measured only on the layout before its clock gates,
-  and the project's check of the sum of both levels was not run.
-* Under its new minimum budget on ``scan_in`` the slice of *risk_slice, routed
-  run 1* missed hold by 1.9 ps at FF. No record yet shows the rebuilt slice
-  alone meeting that budget, although flat timing of routed run 2 shows no
-  negative slack and a boundary hold of at least 52 ps.
-* ``make own-slice-budget`` has not been run on the top with clock gates.
-* ``make views`` has not been run on the layouts of *mqr_top, routed run 2*,
-  so the hand-off views are not yet those of the current layouts, and ``make
-  views-check`` has not checked them.
-* The scan shift simulation has not been run on routed run 2.
+* The top's last whole sign-off, *mqr_top, sign-off run 3*, passed every
+  check but ``levels``, which failed because the slice's own run ended while
+  the top's was under way, and passes in a run of its own. The top is not
+  signed off until a whole run passes, and its release run is still to be
+  made.
+* On the final top the slice's reset input arrives 38 ps past its budget
+  (Slice port budgets). Flat timing passes.
 * The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
   routed run 1*, and antennas are not checked because the kit has no antenna
   rules.
-* Under contention at one slice's status slots the header latency reached 15
-  cycles in one simulator and 18 in the other, against a limit of 15 that
-  holds without contention (*Plan of pahang-mqr*, section Pipeline).
+* Under contention at one slice's status slots the header latency reaches 15
+  cycles in one simulator and 18 in the other. The limit of 15 holds without
+  contention, as the specification defines it (*Plan of pahang-mqr*, section
+  Pipeline).
 * SRAM timing and power rest on the kit's typical-only SRAM model.

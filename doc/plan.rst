@@ -498,7 +498,8 @@ registers or the trunk to the farthest slice plus *L*\ :sub:`s`.
 
 The top's clock tree step reads *L*\ :sub:`s` at each corner from the report
 that the slice's routing step writes, so the figure is not typed in. The table
-gives *L*\ :sub:`s` of *risk_slice, routed run 1* as each step measures it.
+gives *L*\ :sub:`s` of the slice of *risk_slice, sign-off run 5* as each step
+measures it.
 
 .. list-table::
    :header-rows: 1
@@ -507,28 +508,32 @@ gives *L*\ :sub:`s` of *risk_slice, routed run 1* as each step measures it.
      - SS (ps)
      - FF (ps)
    * - the slice's routing step, read by the top's clock tree
-     - 231.0
-     - 133.4
+     - 233.2
+     - 134.5
    * - sign-off
-     - 226.5
-     - 130.8
+     - 233.3
+     - 135.6
    * - the sessions that write the slice's timing views, with no driver on the
        clock port
-     - 215.7
-     - 125.3
+     - 221.4
+     - 129.2
 
 The skew limit of 100 ps holds across both levels and is checked flat. We
 allocate 40 ps to the slice's tree, 40 ps to the top's tree and 20 ps to the
 error in matching *L*\ :sub:`s` at the four pins. The slice's tree measured
-18.7 ps in the same run. The 4.5 ps between the routing step's and sign-off's
-*L*\ :sub:`s` at SS falls within the matching allocation. The clock slew at
+24.2 ps in the same run. After routing, the slice pins of *mqr_top, sign-off
+run 3* land -0.1 to +8.3 ps from the top's mean at SS and +5.6 to +15.1 ps
+at FF, within the matching allocation, and the flat skew across both levels
+is 30.0 ps at SS and 39.1 ps at FF. The clock slew at
 register pins is held to 60 ps at the typical corner.
 
 Hold across the boundary is the top's to close. Each slice port is registered
 on both sides, so a boundary path is a clock-to-output, a short wire and a
-setup or hold check. The slice is closed with a minimum external delay of 0
-against the slice clock, and the top adds hold delay on its side where the flat
-analysis at the fast corner shows the real arrivals to need it.
+setup or hold check. Each port group of the slice has a maximum and a
+minimum budget from flat timing of both levels, with margin (*Integration
+notes of pahang-mqr*, section Slice port budgets), and the top adds hold delay
+on its side where the flat analysis at the fast corner shows the real
+arrivals to need it.
 
 Resets
 ------
@@ -966,8 +971,8 @@ Measured sizes
      - ``risk_slice-place-2``, synthesis
    * - top cells
      - 14,000
-     - 19,531 (5,327 registers)
-     - *mqr_top, placed run 1*, synthesis
+     - 19,531 (5,327 registers); 15,669 with the clock gates
+     - *mqr_top, placed run 1* and *mqr_top, sign-off run 3*, synthesis
    * - ``WRITE_WINDOW``
      - 4 (3 to 6)
      - 6
@@ -994,15 +999,17 @@ Measured sizes
      - *mqr_top, placed run 1*
    * - slice insertion delay *L*\ :sub:`s`, SS and FF
      - none
-     - 226.5 and 130.8 ps (sign-off)
-     - *risk_slice, routed run 1*
+     - 233.3 and 135.6 ps (sign-off)
+     - *risk_slice, sign-off run 5*
 
-The design has about 4 x 17.3k + 19.5k = 88.8k cells at synthesis, against
-the requirements' estimate of about 102,000. The slices come in below their
-estimate even at the largest write window, and no logic was added to reach it.
+The design has 4 x 17,296 + 15,669 = 84,853 cells at synthesis and 104,388
+as placed (*risk_slice, sign-off run 5* and *mqr_top, sign-off run 3*),
+against the requirements' estimate of about 102,000. The slices come in below
+their estimate even at the largest write window, and no logic was added to
+reach it.
 
-The top comes in above its estimate. A synthesis of the top by module shows
-where the cells go.
+Before the clock gates the top came in above its estimate, at 19,531 cells. A
+synthesis of the top by module showed where the cells went.
 
 .. list-table::
    :header-rows: 1
@@ -1020,10 +1027,11 @@ where the cells go.
    * - leg skid buffer
      - 900
 
-Two effects of the library account for a large share of the top's cells. ASAP7's scan-ready flop has
-only an inverted output, so every register also needs an inverter (about
-5,300 cells). Registers that hold their value need a feedback mux (about 3,400
-cells), because leaf clock gating is not inferred.
+Two effects of the library accounted for a large share of the top's cells.
+ASAP7's scan-ready flop has only an inverted output, so every register also
+needs an inverter (about 5,300 cells). Registers that hold their value needed a
+feedback mux (about 3,400 cells). With the leaf gates of section Clock gating
+at the top these muxes are gone, and the top has 15,669 cells at synthesis.
 
 Routed slice
 ~~~~~~~~~~~~
@@ -1031,27 +1039,29 @@ Routed slice
 .. list-table::
    :header-rows: 1
 
-   * - Figure of *risk_slice, routed run 1*
+   * - Figure of *risk_slice, sign-off run 5*
      - Value
      - Limit or allocation
    * - setup slack, SS
-     - +46.2 ps
+     - +84.9 ps
      - 0
    * - hold slack, FF
-     - +13.2 ps
+     - +7.7 ps
      - 0
    * - clock skew
-     - 18.7 ps
+     - 24.2 ps
      - 40 ps
    * - static IR drop
-     - 0.46%
+     - 0.50%
      - 0.6%
    * - router markers
      - 0
      - 0
 
-The placed top of *mqr_top, placed run 1* has a setup slack of +70.9 ps at SS
-with ideal clocks and a TNS of 0.
+The routed top of *mqr_top, sign-off run 3* has a setup slack of +76.7 ps at
+SS and a hold slack of +7.7 ps at FF in sign-off, a static drop of 1.17%
+against its 2.4%, and a skew of 30.0 ps at SS and 39.1 ps at FF across both
+levels in flat timing (*Own checks, run 2*).
 
 RTL freeze
 ----------
@@ -1064,9 +1074,11 @@ change.
 Open points
 -----------
 
-* The top is routed and flat timing and the skew across both levels pass
-  (*Own checks, run 1*), but its IR drop is unmeasured, because the sign-off
-  command refuses the locked macro power of ``fakeram_256x64`` at the top,
-  and the slice port rebudget has not been made.
+* The top's last whole sign-off (*mqr_top, sign-off run 3*) failed only
+  ``levels``, because the slice's run ended while it was under way. A whole
+  run with the slice's report in place from its start is still to be made,
+  and so is the release run of the top.
+* The write window's fifth entry was never reached by the bench, so three
+  slice mutants that act only there survive.
 * SRAM timing and power rest on the kit's typical-only SRAM model, and
   figures that include the SRAMs are estimates.

@@ -81,3 +81,43 @@ the standard-cell area, or the utilization where only that was recorded.
      - 0
      - 0, drc passed
      - 3,519 um2 of cells
+   * - :doc:`mqr_top-signoff-2`
+     - whole sign-off of routed run 1 (26 pass; power and ir measured, pending rows then removed; levels, record)
+     - +46.6 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - as routed run 1
+     - 0, drc passed
+     - 4,004 um2 of cells
+   * - :doc:`mqr_top-route-2`
+     - routed, clock gates at the top
+     - +50.9
+     - 0
+     - +2.9
+     - not recorded
+     - 0 router markers
+     - 64% utilization
+   * - :doc:`risk_slice-signoff-5`
+     - rebuilt on the flat budgets, whole sign-off, SIGNOFF PASS
+     - +84.9 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 1 track (final global route)
+     - 0, drc passed
+     - 3,536 um2 of cells
+   * - :doc:`mqr_top-signoff-3`
+     - routed run 3, whole sign-off (28 pass; levels failed on the slice's report, passes alone)
+     - +76.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 1 track (final global route)
+     - 0, drc passed
+     - 3,606 um2 of cells
+   * - :doc:`own-checks-2`
+     - own checks on routed run 3, all pass
+     - no negative flat slack
+     - 0
+     - no negative flat slack
+     - not applicable
+     - not applicable
+     - not applicable

@@ -1,41 +1,44 @@
 name,figure,value
 mqr_top,bench_cycles,28013
 mqr_top,bench_decision_latency_cycles,11
-mqr_top,bench_header_latency_cycles,15
-mqr_top,bench_idle_end_ns,6565.4
-mqr_top,bench_idle_start_ns,2429.4
+mqr_top,bench_header_latency_cycles,13
+mqr_top,bench_header_latency_loaded_cycles,15
+mqr_top,bench_idle_end_ns,8926
+mqr_top,bench_idle_start_ns,4790
 mqr_top,bench_legs_per_cycle,0.893
 mqr_top,bench_short_legs_per_cycle,0.521
 mqr_top,bench_short_mac_bound_legs_per_cycle,0.521
-mqr_top,cell_area_um2,4003.81
+mqr_top,cell_area_um2,3606.2
 mqr_top,core_area_um2,136789
 mqr_top,die_area_um2,140094
 mqr_top,excepted_endpoints,352
 mqr_top,exceptions,8
-mqr_top,hold_slack_ns,0.011524
+mqr_top,hold_slack_ns,0.0077
 mqr_top,max_delays_ns,1.0343
 mqr_top,period_ns,1.0343
-mqr_top,setup_slack_ns,0.046616
-mqr_top,synth_cells,19525
-mqr_top,timed_endpoints,24242
-mqr_top,wire_length_um,332148
+mqr_top,power_mw,27.694
+mqr_top,setup_slack_ns,0.076656
+mqr_top,synth_cells,15669
+mqr_top,timed_endpoints,24666
+mqr_top,wire_length_um,313164
 risk_slice,bench_cycles,28013
 risk_slice,bench_decision_latency_cycles,11
 risk_slice,bench_header_latency_cycles,13
-risk_slice,bench_idle_end_ns,6565.4
-risk_slice,bench_idle_start_ns,2429.4
+risk_slice,bench_header_latency_loaded_cycles,15
+risk_slice,bench_idle_end_ns,8926
+risk_slice,bench_idle_start_ns,4790
 risk_slice,bench_legs_per_cycle,0.893
 risk_slice,bench_short_legs_per_cycle,0.521
 risk_slice,bench_short_mac_bound_legs_per_cycle,0.521
-risk_slice,cell_area_um2,3519.33
+risk_slice,cell_area_um2,3536.45
 risk_slice,core_area_um2,12050.6
 risk_slice,die_area_um2,20342.4
 risk_slice,excepted_endpoints,0
 risk_slice,exceptions,2
-risk_slice,hold_slack_ns,0.013196
+risk_slice,hold_slack_ns,0.00774
 risk_slice,period_ns,1.0343
-risk_slice,power_mw,57.8546
-risk_slice,setup_slack_ns,0.046217
-risk_slice,synth_cells,17270
+risk_slice,power_mw,57.841
+risk_slice,setup_slack_ns,0.084913
+risk_slice,synth_cells,17296
 risk_slice,timed_endpoints,21498
-risk_slice,wire_length_um,200185
+risk_slice,wire_length_um,200022

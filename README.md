@@ -12,45 +12,57 @@ pipeline, and limits load over AHB-Lite.
 The design is built in ASAP7 at 966.8 MHz as two levels: the top `mqr_top` and
 four copies of the hardened partition `risk_slice`, with 26 SRAMs in all.
 
-![Placed top level](runs/mqr_top.png)
+![Routed top level](runs/mqr_top.png)
 
 Status
 ------
 
-The design is **not signed off**. Both levels are routed and streamed to GDS
-from the full-size RTL, and each has had a whole sign-off run. The table gives
-the measured figures, each with the run that made it (records under `runs/`,
-commits in the log). Open items are listed in `signoff/pending`: the top's
-power and IR-drop checks cannot run against the locked limits, which give a
-power to an SRAM that lies only inside the slices, so the top's drop and the
-sum of both levels' drops are unmeasured.
+The design is **not signed off**. The slice has SIGNOFF PASS at its level
+(risk_slice-signoff-5). The top's last whole sign-off run
+(mqr_top-signoff-3) passed 28 checks and failed `levels` alone, because the
+slice's own run ended while the top's was under way; `levels` passes in a run
+of its own, and a fresh whole run of the top was not finished when these
+figures were taken. Every own check passes (own-checks-2). `signoff/pending`
+is empty. The release run (`signoff run --release`) was made for the slice
+only, and release 1.0 has not been made. The table gives each target with its
+measured figure and the run that made it (records under `runs/`); every figure
+below comes from the design at commit 250837b, whose later commits change
+documents, records and own-check scripts only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +46.2 ps, top +46.6 ps (sign-off, extracted) | risk_slice-signoff-2; mqr_top-route-1 |
-| Hold at SS and FF | slack >= 0 | slice +13.2 ps, top +11.5 ps (sign-off) | risk_slice-signoff-2; mqr_top-route-1 |
-| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack in any of the four sessions | make own-flat-timing on the routed levels |
-| Skew across the hierarchy | <= 100 ps | 22.1 ps at SS, 21.0 ps at FF (clk) | make own-clock-skew |
-| Sustained throughput | >= 0.85 legs a cycle | 0.893 | bench workload, Verilator, seed 1 |
-| Decision latency | <= 12 cycles | 11 | bench latency |
-| Header latency, egress idle | <= 15 cycles | 13 | bench latency |
-| Idle standard-cell power | <= 15% of workload | 18.9% (9.5 mW idle against 50.4 mW, TT), missed: see `signoff/pending` | make own-idle-power |
-| SLVT share | <= 35% a level | slice 1.6%, top 5.6% | make own-slvt on the routed netlists |
-| Slice starting utilization | 52% | 51.9% | make own-targets |
-| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | make own-targets |
-| Channels between slices | <= 12 um | 10.2 um | make own-targets |
-| Static IR drop | 3% (2.4% top + 0.6% slice) | slice 0.46%; top not run (see `signoff/pending`) | risk_slice-signoff-2 |
-| Cells | about 102,000 | 88,567 at synthesis, all levels | mqr_top-route-1 |
+| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +84.9 ps, top +76.7 ps (sign-off, extracted) | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Hold at FF | slack >= 0 | slice +7.7 ps, top +7.7 ps (sign-off) | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack; boundary hold >= 39.9 ps at FF | own-checks-2 (make own-flat-timing) |
+| Skew across the hierarchy | <= 100 ps | 30.0 ps at SS, 39.1 ps at FF (clk) | own-checks-2 (make own-clock-skew) |
+| Sustained throughput | >= 0.85 legs a cycle | 0.893 | bench workload, seed 1, in sign-off |
+| Decision latency | <= 12 cycles | 11 | bench latency, in sign-off |
+| Header latency, egress idle | <= 15 cycles | 13 (15 under status-slot contention, reported apart) | bench latency, in sign-off |
+| Idle standard-cell power | <= 15% of workload | 3.26% (1.546 mW against 47.416 mW, TT); 18.9% before the clock gates | own-checks-2 (make own-idle-power) |
+| Static IR drop | 3% (2.4% top + 0.6% slice) | top 1.17%, slice 0.50%, 1.66% in all | mqr_top-signoff-3 (power and ir alone); risk_slice-signoff-5; own-checks-2 |
+| SLVT share | <= 35% a level | slice 2.6%, top 4.7% | own-checks-2 (make own-slvt) |
+| Slice starting utilization | 52% | 51.9% | own-checks-2 (make own-targets) |
+| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | own-checks-2 |
+| Channels between slices | <= 12 um | 10.2 um | own-checks-2 |
+| Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Cells, synthesis | about 102,000 in all | slice 17,296, top 15,669, all levels 84,853 | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Cells, placed | | slice 20,461, top 22,544, all levels 104,388 | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 95% | risk_slice-signoff-5; mqr_top-signoff-3 |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
-The flat timing, skew, SLVT, target, scan-shift and idle-power figures come
-from `make own-checks` on the routed levels of mqr_top-route-1 (record own-checks-1). The scan shift
-flushes all 26 chains (25,267 flops). Of the sign-off checks, the slice passed
-every one in risk_slice-signoff-3 (SIGNOFF PASS at the slice's level; 26 of
-30 mutants caught in the slice, 27 of 30 at the top). The top's whole
-run failed structure and crossings on unlisted entries (now listed, and both
-pass in a run of those checks alone), levels (the slice's earlier FAIL; it passes on
-run 3), and could not run power and ir. Idle power misses its limit.
+Open:
+
+- The top's whole sign-off must be run once more with the slice's report in
+  place from its start, for SIGNOFF PASS; then `signoff run --release` at the
+  top, and release 1.0.
+- On the final top the slice's reset input arrives 38 ps past its budget
+  (flat timing passes); the budget is to be widened or the top's reset path
+  held to it.
+- `make signoff` from a clean checkout has not been run since the clock gates
+  and the new budgets; these figures come from the runs named.
+- The survivors that only the bench probe catches (gates held open) count
+  as survivors in sign-off, whose bench may not reach inside the design.
+- SRAM timing and power rest on the kit's typical-only SRAM model.
 
 RTL freeze
 ----------
@@ -91,6 +103,8 @@ sign-off, builds the slice through placement with its equivalence proof,
 layout check and early sign-off, and synthesizes the top for its early
 sign-off.
 
-Other targets: `make bench` (every testbench run in the simulator),
+Other targets: `make bench` (every testbench run in the simulator, with the
+clock-gate probe), `make bench-gate-faults`, `make views` (the hand-off
+views of both levels) and `make views-check`, `make own-checks`,
 `make model` (the protocol models, outside CI), `make slice-place`,
 `make slice-route slice-views slice-gds`, `make top-place`.
