@@ -746,6 +746,9 @@ The chains are stitched in the layout, and ``scan_out`` is 0 in the RTL. A
 shift simulation through all 26 chains flushed every one of the 25,267 scan
 flops on the layouts of *mqr_top, sign-off run 3* (*Own checks, run 2*).
 
+``make views`` has written the hand-off views of both levels from the layouts
+of *mqr_top, sign-off run 3*, and ``make views-check`` passed on each.
+
 Open items
 ----------
 

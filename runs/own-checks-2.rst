@@ -59,3 +59,8 @@ widened and the slice built again, or the reset's path at the top held to
 it. Alone, the slice keeps at least 225 ps of setup and 8 ps of hold slack in
 every port group. The gate fault runs (``make bench-gate-faults``) caught all
 seven faults.
+
+The idle power check's bad case, the idle run with every slice's root gate
+forced open, is still refused on these layouts (78.48% against 15%). ``make
+views`` wrote the hand-off views of both levels from these layouts, and
+``make views-check`` passed on each.
