@@ -76,3 +76,16 @@ netlists or on a scratch copy of the RTL, outside the repository.
   overflows. No run of seeds 1 to 12 took the window past four entries, and
   whether a fifth is reachable has not been shown either way. They stay
   listed as weaknesses of the bench.
+
+Release run
+-----------
+
+The same layout was then judged with the release bars, which also compare
+every figure with the record that run 5 wrote::
+
+   signoff run signoff/risk_slice.toml -j 4 --release --out build/signoff/risk_slice-release
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS risk_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives the verdict PASS with ``release`` true.

@@ -23,8 +23,9 @@ The design is **not signed off**. The slice has SIGNOFF PASS at its level
 slice's own run ended while the top's was under way; `levels` passes in a run
 of its own, and a fresh whole run of the top was not finished when these
 figures were taken. Every own check passes (own-checks-2). `signoff/pending`
-is empty. The release run (`signoff run --release`) was made for the slice
-only, and release 1.0 has not been made. The table gives each target with its
+is empty. The slice also passed its release run (`signoff run --release`,
+SIGNOFF PASS with the release bars); the top's release run and release 1.0
+have not been made. The table gives each target with its
 measured figure and the run that made it (records under `runs/`); every figure
 below comes from the design at commit 250837b, whose later commits change
 documents, records and own-check scripts only.
