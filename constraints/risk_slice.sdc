@@ -99,9 +99,10 @@ set port_group [get_ports {dsp_credit fil_credit busy clear_done}]
 set_output_delay {*}$outside -max [expr {$func_mode ? 410.0 : 3000.0}] $port_group
 set_output_delay {*}$outside -min -10.0 $port_group
 
-# Reset, flat 285.9 and 30.8 ps
+# Reset, flat 378.1 and 30.8 ps (the gated top of sign-off run 3 brings
+# it 92 ps later than routed run 2 did)
 set port_group [get_ports rst_n]
-set_input_delay {*}$outside -max [expr {$func_mode ? 340.0 : 3000.0}] $port_group
+set_input_delay {*}$outside -max [expr {$func_mode ? 430.0 : 3000.0}] $port_group
 set_input_delay {*}$outside -min 10.0 $port_group
 
 # Scan

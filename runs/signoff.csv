@@ -30,15 +30,15 @@ risk_slice,bench_idle_start_ns,4790
 risk_slice,bench_legs_per_cycle,0.893
 risk_slice,bench_short_legs_per_cycle,0.521
 risk_slice,bench_short_mac_bound_legs_per_cycle,0.521
-risk_slice,cell_area_um2,3536.45
+risk_slice,cell_area_um2,3530.97
 risk_slice,core_area_um2,12050.6
 risk_slice,die_area_um2,20342.4
 risk_slice,excepted_endpoints,0
 risk_slice,exceptions,2
-risk_slice,hold_slack_ns,0.00774
+risk_slice,hold_slack_ns,0.011547
 risk_slice,period_ns,1.0343
-risk_slice,power_mw,57.841
-risk_slice,setup_slack_ns,0.084913
+risk_slice,power_mw,57.7569
+risk_slice,setup_slack_ns,0.070887
 risk_slice,synth_cells,17296
 risk_slice,timed_endpoints,21498
-risk_slice,wire_length_um,200022
+risk_slice,wire_length_um,196898

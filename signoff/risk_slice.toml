@@ -55,7 +55,7 @@ output_ns = [-0.01, 0.41]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.01, 0.34]
+input_ns = [0.01, 0.43]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
