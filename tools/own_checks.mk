@@ -63,7 +63,7 @@ endef
 # ALL CHECKS
 # Every check runs, whatever an earlier one gave, and the target fails if
 # any failed.
-OWN_CHECKS := own-flat-timing own-clock-skew own-reset-x own-scan-shift own-targets own-slvt own-idle-power own-ir-sum
+OWN_CHECKS := own-flat-timing own-clock-skew own-slice-budget own-reset-x own-scan-shift own-targets own-slvt own-idle-power own-ir-sum
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -82,10 +82,14 @@ own-clock-skew:
 # What the top takes at each slice pin in flat timing, and the slice's own
 # slack for each port group under its constraints, read alone.
 OWN_SLICE_SDC ?= constraints/risk_slice.sdc
+OWN_SLICE_CONFIG ?= signoff/risk_slice.toml
 
 own-slice-budget:
 	@mkdir -p $(OWN_DIR)/budget
 	$(call own_sessions,scripts/slice_budget.tcl,budget/flat,$(OWN_SDC),$(OWN_RUNS))
+	@python3 scripts/budget_compare.py --config $(OWN_SLICE_CONFIG) \
+	  $(foreach run,$(OWN_RUNS),$(OWN_DIR)/budget/flat_$(run).log) > $(OWN_DIR)/budget/compare.log 2>&1; \
+	  status=$$?; cat $(OWN_DIR)/budget/compare.log; exit $$status
 
 own-slice-alone: export BUDGET_LEVEL := slice
 own-slice-alone:
@@ -239,7 +243,8 @@ own-bad-flat:
 	  $(call own_expect,$(OWN_BAD)/flat_missing.log,2,missing.spef not found)
 
 # The slice's constraints with 1.5 ns more on dsp_valid than the slice can
-# take, and the flat budget run with a missing parasitics file.
+# take, the flat budget run with a missing parasitics file, and the slice's
+# configuration with a reset budget of 250 ps, under what the top takes.
 own-bad-budget:
 	@mkdir -p $(OWN_BAD)
 	@{ cat $(OWN_SLICE_SDC); echo 'set_input_delay {*}$$outside -max 1500.0 -add_delay [get_ports dsp_valid]'; } \
@@ -250,6 +255,10 @@ own-bad-budget:
 	@$(OWN_FLAT_ENV) TOP_SPEF=$(OWN_BAD)/missing.spef SDC=$(OWN_SDC) MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
 	  $(STA_RUN) scripts/slice_budget.tcl > $(OWN_BAD)/slice_budget_missing.log 2>&1; status=$$?; \
 	  $(call own_expect,$(OWN_BAD)/slice_budget_missing.log,2,missing.spef not found)
+	@sed 's/^input_ns = \[0.01, 0.43\]/input_ns = [0.01, 0.25]/' $(OWN_SLICE_CONFIG) > $(OWN_BAD)/slice_short_reset.toml
+	@python3 scripts/budget_compare.py --config $(OWN_BAD)/slice_short_reset.toml \
+	  $(foreach run,$(OWN_RUNS),$(OWN_DIR)/budget/flat_$(run).log) > $(OWN_BAD)/budget_compare.log 2>&1; \
+	  status=$$?; $(call own_expect,$(OWN_BAD)/budget_compare.log,1,reset input in func arrives at .* past its budget of 250.0 ps)
 
 own-bad-reset-x:
 	@mkdir -p $(OWN_BAD)
