@@ -268,7 +268,7 @@ own-bad-reset-x:
 own-bad-scan: own-cells
 	@mkdir -p $(OWN_BAD)
 	@sed -f $(OWN_CASES)/scan_break.sed $(OWN_SLICE_NETLIST) > $(OWN_BAD)/slice_broken.v
-	@$(OWN_NETLIST_SIM) $(OWN_BAD)/slice_broken.v $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
+	@$(OWN_NETLIST_SIM) rtl/mqr_pkg.sv $(OWN_BAD)/slice_broken.v $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
 	  +cycles=3000 > $(OWN_BAD)/scan_shift.sim.log 2>&1 || { tail -20 $(OWN_BAD)/scan_shift.sim.log; exit 1; }
 	@python3 scripts/scan_shift.py $(OWN_BAD)/scan_shift.sim.log --netlist mqr_top=$(OWN_TOP_NETLIST) \
 	  --netlist risk_slice=$(OWN_BAD)/slice_broken.v*$(words $(OWN_SLICES)) > $(OWN_BAD)/scan_shift.log 2>&1; \
