@@ -10,11 +10,11 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed. The current layouts are those of *mqr_top, sign-off
-run 3* and *risk_slice, sign-off run 5*: the top with its clock gates, holding
-the slice rebuilt against its port budgets. The pin tables were read from
-*mqr_top, routed run 2*, whose pins the floorplan scripts place the same way
-in every build. The block is not signed off (see Open items).
+Both levels are routed and signed off. The layouts are those of *mqr_top,
+sign-off run 4* and *risk_slice, sign-off run 6*, each with SIGNOFF PASS at
+its level. The pin tables were read from *mqr_top, routed run 2*, whose pins
+the floorplan scripts place the same way in every build. What stays open is
+listed under Open items.
 
 Hand-off files
 --------------
@@ -386,7 +386,12 @@ first budgets. The budgets below therefore take the worst over both tops and
 the four copies of each, the maximum at SS and the minimum at FF, add 50 ps to
 the maximum, take 20 ps from the minimum, and round outward to 5 ps. Hold
 inside a block reads 4 to 6 ps worse flat than alone, so the minimum keeps a
-margin as well as the maximum. Figures are in ps, as maximum / minimum.
+margin as well as the maximum. The reset's maximum was set once more by the
+same rule from the top of *mqr_top, sign-off run 3*, which brought ``rst_n``
+to the slices at 378.1 ps: 340 ps became 430 ps, and the slice was built
+again on it (*risk_slice, sign-off run 6*). The last column is the top built
+on that slice, the one signed off (*mqr_top, sign-off run 4*). Figures are
+in ps, as maximum / minimum, the maximum at SS and the minimum at FF.
 
 .. list-table::
    :header-rows: 1
@@ -397,60 +402,70 @@ margin as well as the maximum. Figures are in ps, as maximum / minimum.
      - Flat, routed run 1
      - Flat, routed run 2
      - After
+     - Flat, sign-off run 4
    * - leg requests, ``dsp_*``
      - in
      - 568.9 / 0
      - 265.1 / 24.4
      - 294.4 / 26.2
      - 345 / 0
+     - 428.2 / 22.1
    * - fill requests, ``fil_*``
      - in
      - 568.9 / 0
      - 284.6 / 23.4
      - 238.4 / 25.9
      - 335 / 0
+     - 276.7 / 24.7
    * - record access requests, ``cfg_req_*``
      - in
      - 568.9 / 0
      - 230.2 / 23.5
      - 274.0 / 26.0
      - 325 / 0
+     - 246.9 / 27.5
    * - record access responses, ``cfg_rsp_*``
      - out
      - 568.9 / 0
      - 220.0 / -23.6
      - 208.3 / -34.5
      - 270 / -55
+     - 216.2 / -22.6
    * - decisions, ``res_*``
      - out
      - 568.9 / 0
      - 411.1 / 28.4
      - 216.2 / -34.3
      - 465 / -55
+     - 256.1 / -15.3
    * - credits and status
      - out
      - 568.9 / 0
      - 356.1 / 19.2
      - 289.8 / 10.6
      - 410 / -10
+     - 329.9 / 21.6
    * - reset, ``rst_n``
      - in
      - 568.9 / 0
      - 213.4 / 33.0
      - 285.9 / 30.8
-     - 340 / 10
+     - 430 / 10
+     - 310.0 / 32.4
    * - scan, ``scan_en`` and ``scan_in``
      - in
      - 568.9 / 0
      - 193.6 / -1.3
      - 195.9 / 1.8
      - 250 / -25
+     - 193.2 / -4.2
    * - scan, ``scan_out``
      - out
      - 568.9 / 0
      - 232.7 / 41.5
      - 172.9 / 41.5
      - 285 / 20
+     - 214.2 / 38.9
 
 In ``shift`` the flat figures of every group but scan equal those of
 ``func``, because the same band registers launch and capture them. Those
@@ -460,7 +475,7 @@ on top of it, so their maximum goes above 3.0 ns: 3145 / -25 ps in (flat
 3092.6 / -3.7 ps) and 3190 / 20 ps out (flat 3139.0 / 43.9 ps).
 
 ``make own-slice-alone`` times the routed slice of *risk_slice, sign-off run
-5* alone with these constraints. The table gives its worst slack for each
+6* alone with these constraints. The table gives its worst slack for each
 group in ``func``, and the budgets that the routed slice meets as it stands
 (the maximum plus the setup slack, the minimum less the hold slack). Setup is
 tighter at SS and hold at FF in every group, and ``shift`` gives the same hold
@@ -477,66 +492,82 @@ slack.
      - Smallest minimum met
    * - leg requests
      - in
-     - 434.6
-     - 8.2
-     - 779.6
-     - -8.2
+     - 435.2
+     - 15.5
+     - 780.2
+     - -15.5
    * - fill requests
      - in
-     - 447.4
-     - 17.1
-     - 782.4
-     - -17.1
+     - 449.0
+     - 17.3
+     - 784.0
+     - -17.3
    * - record access requests
      - in
-     - 461.6
-     - 14.0
-     - 786.6
-     - -14.0
+     - 462.6
+     - 17.7
+     - 787.6
+     - -17.7
    * - record access responses
      - out
-     - 255.0
-     - 51.2
-     - 525.0
-     - -106.2
+     - 283.2
+     - 45.3
+     - 553.2
+     - -100.3
    * - decisions
      - out
-     - 225.8
-     - 45.2
-     - 690.8
-     - -100.2
+     - 224.6
+     - 41.5
+     - 689.6
+     - -96.5
    * - credits and status
      - out
-     - 372.5
-     - 61.2
-     - 782.5
-     - -71.2
+     - 329.9
+     - 58.7
+     - 739.9
+     - -68.7
    * - reset
      - in
-     - 483.9
-     - 21.7
-     - 823.9
-     - -11.7
+     - 404.1
+     - 21.6
+     - 834.1
+     - -11.6
    * - scan inputs
      - in
-     - 463.8
-     - 17.0
-     - 713.8
-     - -42.0
+     - 452.7
+     - 23.5
+     - 702.7
+     - -48.5
    * - scan outputs
      - out
-     - 499.5
-     - 72.9
-     - 784.5
-     - -52.9
+     - 467.2
+     - 67.9
+     - 752.2
+     - -47.9
 
-Every budget leaves the routed slice at least 225 ps of setup slack and 8 ps
-of hold slack, and flat timing of the same paths at every copy passes in both
-modes at SS and FF. On the final top (*mqr_top, sign-off run 3*) every flat
-figure lies inside its budget but the reset's, which arrives at 378.1 ps at SS
-against 340 ps. The slice alone meets its reset input up to 823.9 ps, so this
-fails no check, but the reset budget must be widened, or the top's reset path
-held to it, before the budgets are handed on.
+Every budget leaves the routed slice at least 224 ps of setup slack and
+15 ps of hold slack, and flat timing of the same paths at every copy passes
+in both modes at SS and FF (*Own checks, run 3*).
+
+``make own-slice-budget`` holds the flat figures of the top against these
+budgets. On the signed-off top (*mqr_top, sign-off run 4*) every group is
+inside its budget but the leg requests into ``u_slice0``, which arrive at
+428.2 ps at SS against 345 ps; the other three copies take 202.5 to 228.3 ps.
+The register that launches them, ``u_band.slice_dsp_valid[0]``, stands at
+x = 189 um, over slice 1, where the placer drew it towards the dispatch
+logic; slice 0 spans x = 2 to 97 um. Its wire to the pin takes three
+buffers and 283 ps at SS, while the band registers of the other slices
+stand over or beside their own. The top times the slice by its timing view,
+in which this path has 381.8 ps of slack, so neither placement nor repair
+had a reason to keep the register near its slice. Flat timing passes on the
+path with the same 381.8 ps, and the slice alone meets leg requests up to
+780.2 ps, so no timing check fails, but the budget of 345 ps does not
+describe this top. ``make own-slice-budget`` fails, and the item stays
+open: either the top's flow holds its side of every slice pin to the
+budget (a maximum delay on each band-to-slice path in the layout's
+constraints, or a placement region for each slice's band registers), or the
+slice's leg budget goes to 480 ps (the rule's figure) and the slice and the
+top are built again.
 
 Clocks
 ------
@@ -588,26 +619,26 @@ Clock gating at the top. ``scan_en`` opens every gate in ``shift``.
      - SS
      - FF
    * - slice insertion delay *L*\ :sub:`s`, as the top's clock tree step read it
-     - 233.2
-     - 134.5
+     - 230.5
+     - 130.2
    * - mean arrival at the top's registers after routing
-     - 443.4
-     - 243.9
+     - 426.4
+     - 232.8
    * - slice clock pins, arrival plus *L*\ :sub:`s` less the top's mean, ``u_slice0`` to ``u_slice3``
-     - +8.3, -0.1, +5.9, +5.6
-     - +15.1, +5.6, +10.7, +10.6
+     - +5.4, -1.4, -4.7, +0.9
+     - +10.3, +2.1, +0.1, +5.0
    * - flat skew over every register of both levels
-     - 30.0
-     - 39.1
+     - 36.9
+     - 35.5
 
 The first row is the figure that the top's clock tree step read, the next
 two are the top's routing step's own, and the last is from ``make
-own-clock-skew`` on the routed levels of both (*Own checks, run 2*), all on
-*mqr_top, sign-off run 3*. The slice clock pins land -0.1 to +15.1 ps against
+own-clock-skew`` on the routed levels of both (*Own checks, run 3*), all on
+*mqr_top, sign-off run 4*. The slice clock pins land -4.7 to +10.3 ps against
 the top's mean, within the 20 ps that the plan allows for matching
 *L*\ :sub:`s`. The skew limit of 100 ps across both levels (*Plan of
-pahang-mqr*, section Insertion delay and skew) is met with 30.0 ps at SS and
-39.1 ps at FF. The ring-buffer SRAMs are clocked about 100 ps ahead of the
+pahang-mqr*, section Insertion delay and skew) is met with 36.9 ps at SS and
+35.5 ps at FF. The ring-buffer SRAMs are clocked about 100 ps ahead of the
 top's gated registers, which the flat check leaves out as memories and the
 sign-off timing covers.
 
@@ -684,17 +715,16 @@ two levels add, so the limit is split between them.
      - Run
    * - top grid, bumps to the slices' M6 pins
      - 2.4%
-     - 1.17% (8.18 mV)
-     - *mqr_top, sign-off run 3*, its power and IR checks run alone with the
-       slice's report in place
+     - 1.17% (8.17 mV)
+     - *mqr_top, sign-off run 4*
    * - slice grid
      - 0.6%
-     - 0.50% (3.47 mV)
-     - *risk_slice, sign-off run 5*
+     - 0.41% (2.90 mV)
+     - *risk_slice, sign-off run 6*
    * - both
      - 3%
-     - 1.66%
-     - ``make own-ir-sum``, *Own checks, run 2*
+     - 1.58%
+     - ``make own-ir-sum``, *Own checks, run 3*
 
 Both rest on an SRAM power of 6 mW
 for each 256x128 SRAM and 4 mW for each 256x64 SRAM at full access rate, which
@@ -704,9 +734,9 @@ Idle power
 ----------
 
 With clocks running and no traffic the standard-cell power must be at most 15%
-of the workload's. On the layouts of *mqr_top, sign-off run 3* at the typical
-corner it is 1.546 mW at idle against 47.416 mW in the workload, 3.26% (``make
-own-idle-power``, *Own checks, run 2*), and 4.59% at the slow corner for
+of the workload's. On the layouts of *mqr_top, sign-off run 4* at the typical
+corner it is 1.459 mW at idle against 47.005 mW in the workload, 3.10% (``make
+own-idle-power``, *Own checks, run 3*), and 4.47% at the slow corner for
 reference. The activity comes from the bench's workload run and from
 the idle window at the end of its idle run, the power from the routed
 netlists of both levels with extracted parasitics, and the SRAMs are left out.
@@ -744,7 +774,7 @@ returns its input inverted. The slice's scan ports are budgeted 3.14 ns in and
 
 The chains are stitched in the layout, and ``scan_out`` is 0 in the RTL. A
 shift simulation through all 26 chains flushed every one of the 25,267 scan
-flops on the layouts of *mqr_top, sign-off run 3* (*Own checks, run 2*).
+flops on the layouts of *mqr_top, sign-off run 4* (*Own checks, run 3*).
 
 ``make views`` has written the hand-off views of both levels from the layouts
 of *mqr_top, sign-off run 3*, and ``make views-check`` passed on each.
@@ -752,13 +782,11 @@ of *mqr_top, sign-off run 3*, and ``make views-check`` passed on each.
 Open items
 ----------
 
-* The top's last whole sign-off, *mqr_top, sign-off run 3*, passed every
-  check but ``levels``, which failed because the slice's own run ended while
-  the top's was under way, and passes in a run of its own. The top is not
-  signed off until a whole run passes, and its release run is still to be
-  made.
-* On the final top the slice's reset input arrives 38 ps past its budget
-  (Slice port budgets). Flat timing passes.
+* The leg requests into ``u_slice0`` arrive at 428.2 ps at SS against their
+  budget of 345 ps (Slice port budgets). Flat timing passes with 381.8 ps of
+  slack on the path, and ``make own-slice-budget`` fails on it.
+* The top's whole sign-off with ``--release`` has not been run; the slice's
+  is recorded in *Release 1.0*.
 * The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
   routed run 1*, and antennas are not checked because the kit has no antenna
   rules.

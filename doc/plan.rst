@@ -498,7 +498,7 @@ registers or the trunk to the farthest slice plus *L*\ :sub:`s`.
 
 The top's clock tree step reads *L*\ :sub:`s` at each corner from the report
 that the slice's routing step writes, so the figure is not typed in. The table
-gives *L*\ :sub:`s` of the slice of *risk_slice, sign-off run 5* as each step
+gives *L*\ :sub:`s` of the slice of *risk_slice, sign-off run 6* as each step
 measures it.
 
 .. list-table::
@@ -508,15 +508,15 @@ measures it.
      - SS (ps)
      - FF (ps)
    * - the slice's routing step, read by the top's clock tree
-     - 233.2
-     - 134.5
+     - 230.5
+     - 130.2
    * - sign-off
-     - 233.3
-     - 135.6
+     - 229.0
+     - 130.0
    * - the sessions that write the slice's timing views, with no driver on the
        clock port
-     - 221.4
-     - 129.2
+     - 218.3
+     - 124.8
 
 The skew limit of 100 ps holds across both levels and is checked flat. We
 allocate 40 ps to the slice's tree, 40 ps to the top's tree and 20 ps to the
@@ -971,8 +971,8 @@ Measured sizes
      - ``risk_slice-place-2``, synthesis
    * - top cells
      - 14,000
-     - 19,531 (5,327 registers); 15,669 with the clock gates
-     - *mqr_top, placed run 1* and *mqr_top, sign-off run 3*, synthesis
+     - 19,531 (5,327 registers); 15,717 with the clock gates
+     - *mqr_top, placed run 1* and *mqr_top, sign-off run 4*, synthesis
    * - ``WRITE_WINDOW``
      - 4 (3 to 6)
      - 6
@@ -999,11 +999,13 @@ Measured sizes
      - *mqr_top, placed run 1*
    * - slice insertion delay *L*\ :sub:`s`, SS and FF
      - none
-     - 233.3 and 135.6 ps (sign-off)
-     - *risk_slice, sign-off run 5*
+     - 229.0 and 130.0 ps (sign-off)
+     - *risk_slice, sign-off run 6*
 
-The design has 4 x 17,296 + 15,669 = 84,853 cells at synthesis and 104,388
-as placed (*risk_slice, sign-off run 5* and *mqr_top, sign-off run 3*),
+The design has 4 x 17,296 + 15,717 = 84,901 cells at synthesis (84,863 in
+sign-off's own count of all levels, which counts logic cells) and
+4 x 20,412 + 23,671 = 105,319 as placed (*risk_slice, sign-off run 6* and
+*mqr_top, sign-off run 4*),
 against the requirements' estimate of about 102,000. The slices come in below
 their estimate even at the largest write window, and no logic was added to
 reach it.
@@ -1031,7 +1033,8 @@ Two effects of the library accounted for a large share of the top's cells.
 ASAP7's scan-ready flop has only an inverted output, so every register also
 needs an inverter (about 5,300 cells). Registers that hold their value needed a
 feedback mux (about 3,400 cells). With the leaf gates of section Clock gating
-at the top these muxes are gone, and the top has 15,669 cells at synthesis.
+at the top these muxes are gone, and the top has 15,717 cells at synthesis
+(*mqr_top, sign-off run 4*).
 
 Routed slice
 ~~~~~~~~~~~~
@@ -1039,29 +1042,29 @@ Routed slice
 .. list-table::
    :header-rows: 1
 
-   * - Figure of *risk_slice, sign-off run 5*
+   * - Figure of *risk_slice, sign-off run 6*
      - Value
      - Limit or allocation
    * - setup slack, SS
-     - +84.9 ps
+     - +70.9 ps
      - 0
    * - hold slack, FF
-     - +7.7 ps
+     - +11.5 ps
      - 0
    * - clock skew
-     - 24.2 ps
+     - 25.3 ps
      - 40 ps
    * - static IR drop
-     - 0.50%
+     - 0.41%
      - 0.6%
    * - router markers
      - 0
      - 0
 
-The routed top of *mqr_top, sign-off run 3* has a setup slack of +76.7 ps at
-SS and a hold slack of +7.7 ps at FF in sign-off, a static drop of 1.17%
-against its 2.4%, and a skew of 30.0 ps at SS and 39.1 ps at FF across both
-levels in flat timing (*Own checks, run 2*).
+The routed top of *mqr_top, sign-off run 4* has SIGNOFF PASS, a setup slack
+of +80.8 ps at SS and a hold slack of +5.3 ps at FF in sign-off, a static
+drop of 1.17% against its 2.4%, and a skew of 36.9 ps at SS and 35.5 ps at
+FF across both levels in flat timing (*Own checks, run 3*).
 
 RTL freeze
 ----------
@@ -1074,10 +1077,10 @@ change.
 Open points
 -----------
 
-* The top's last whole sign-off (*mqr_top, sign-off run 3*) failed only
-  ``levels``, because the slice's run ended while it was under way. A whole
-  run with the slice's report in place from its start is still to be made,
-  and so is the release run of the top.
+* The top's release run (``signoff run --release``) has not been made.
+* The leg requests into ``u_slice0`` arrive 83 ps past their budget in
+  flat timing, because the band register that launches them stands over
+  slice 1 (*Integration notes of pahang-mqr*, section Slice port budgets).
 * The write window's fifth entry was never reached by the bench, so three
   slice mutants that act only there survive.
 * SRAM timing and power rest on the kit's typical-only SRAM model, and

@@ -121,3 +121,27 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - not applicable
+   * - :doc:`risk_slice-signoff-6`
+     - rebuilt on the reset budget of 430 ps, whole sign-off, SIGNOFF PASS
+     - +70.9 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 4 tracks (final global route)
+     - 0, drc passed
+     - 3,531 um2 of cells
+   * - :doc:`mqr_top-signoff-4`
+     - rebuilt on that slice, whole sign-off, SIGNOFF PASS
+     - +80.8 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 2 tracks (final global route)
+     - 0, drc passed
+     - 3,704 um2 of cells
+   * - :doc:`own-checks-3`
+     - own checks on sign-off run 4; all pass but the slice budget comparison
+     - no negative flat slack
+     - 0
+     - no negative flat slack
+     - not applicable
+     - not applicable
+     - not applicable
