@@ -173,7 +173,7 @@ records and not here.
        clocked at idle.
      - serious
      - Branch clock gates for each unit of the top in the RTL, and leaf gates
-       from synthesis. Idle power is now 3.5%.
+       from synthesis. Idle power is now 3.10% at TT (*Own checks, run 3*).
      - own idle-power check; idle run with the gate probe (every gated clock
        stops at idle and restarts); gate fault runs (an edge removed or a
        gate held open fails the run)
@@ -189,5 +189,8 @@ records and not here.
        the partition boundary was not budgeted.
      - minor
      - Budgets for every port group, maximum and minimum, from flat timing
-       with margin (integration notes, section Slice port budgets).
-     - flat timing at every slice copy, both modes, SS and FF
+       with margin (integration notes, section Slice port budgets). On the
+       signed-off top one group of one copy (leg requests into slice 0)
+       arrives 83 ps past its budget; it is open.
+     - flat timing at every slice copy, both modes, SS and FF; the flat
+       figures compared with the budgets (fails on that group)

@@ -777,7 +777,8 @@ shift simulation through all 26 chains flushed every one of the 25,267 scan
 flops on the layouts of *mqr_top, sign-off run 4* (*Own checks, run 3*).
 
 ``make views`` has written the hand-off views of both levels from the layouts
-of *mqr_top, sign-off run 3*, and ``make views-check`` passed on each.
+of *mqr_top, sign-off run 4* and *risk_slice, sign-off run 6*, and ``make
+views-check`` passed on each.
 
 Open items
 ----------

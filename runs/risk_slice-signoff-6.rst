@@ -84,3 +84,16 @@ The slice's port groups alone, against the new budgets (``make
 own-slice-alone``, on this layout): at least 224.6 ps of setup at SS and
 15.5 ps of hold at FF in every group; the reset input keeps 404.1 ps of setup
 over its 430 ps budget.
+
+Release run
+-----------
+
+The same layout was then judged with the release bars, which also compare
+every main figure with the record that run 6 wrote::
+
+   signoff run signoff/risk_slice.toml -j 4 --release --out build/signoff/risk_slice-release
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS risk_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives the verdict PASS with ``release`` true.

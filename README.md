@@ -17,52 +17,58 @@ four copies of the hardened partition `risk_slice`, with 26 SRAMs in all.
 Status
 ------
 
-The design is **not signed off**. The slice has SIGNOFF PASS at its level
-(risk_slice-signoff-5). The top's last whole sign-off run
-(mqr_top-signoff-3) passed 28 checks and failed `levels` alone, because the
-slice's own run ended while the top's was under way; `levels` passes in a run
-of its own, and a fresh whole run of the top was not finished when these
-figures were taken. Every own check passes (own-checks-2). `signoff/pending`
-is empty. The slice also passed its release run (`signoff run --release`,
-SIGNOFF PASS with the release bars); the top's release run and release 1.0
-have not been made. The table gives each target with its
-measured figure and the run that made it (records under `runs/`); every figure
-below comes from the design at commit 250837b, whose later commits change
-documents, records and own-check scripts only.
+Both levels are **signed off at their own level**: `risk_slice` has SIGNOFF
+PASS (risk_slice-signoff-6) and `mqr_top` has SIGNOFF PASS with the slice's
+report in place (mqr_top-signoff-4). Release 1.0 (`doc/release.rst`) is made
+from these layouts. The slice's release run (`signoff run --release`) gives
+SIGNOFF PASS with the release bars; the top's release run has not been made. The own checks
+pass but one (own-checks-3): the comparison of flat timing with the slice's
+port budgets fails on the leg requests into `u_slice0`, which arrive 83 ps
+past their budget (flat timing itself passes), so `make own-checks` and
+therefore `make signoff` end with that failure. `signoff/pending` lists it.
+The layouts of both levels were rebuilt from a clean checkout of the
+committed files and came out identical to the signed-off ones (DEF, netlist,
+parasitics and GDS geometry); a whole `make signoff` from a clean checkout
+was not run. Every figure below comes from the design at commit 75430cf
+(the reset budget of the slice widened); later commits change records,
+documents and own-check scripts only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +84.9 ps, top +76.7 ps (sign-off, extracted) | risk_slice-signoff-5; mqr_top-signoff-3 |
-| Hold at FF | slack >= 0 | slice +7.7 ps, top +7.7 ps (sign-off) | risk_slice-signoff-5; mqr_top-signoff-3 |
-| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack; boundary hold >= 39.9 ps at FF | own-checks-2 (make own-flat-timing) |
-| Skew across the hierarchy | <= 100 ps | 30.0 ps at SS, 39.1 ps at FF (clk) | own-checks-2 (make own-clock-skew) |
+| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +70.9 ps, top +80.8 ps (sign-off, extracted) | risk_slice-signoff-6; mqr_top-signoff-4 |
+| Hold at FF | slack >= 0 | slice +11.5 ps, top +5.3 ps (sign-off) | risk_slice-signoff-6; mqr_top-signoff-4 |
+| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack; boundary hold >= 53.7 ps at FF | own-checks-3 (make own-flat-timing) |
+| Slice port budgets against flat timing | every group within its budget | all but leg requests into u_slice0: 428.2 ps against 345 ps | own-checks-3 (make own-slice-budget), **fails** |
+| Skew across the hierarchy | <= 100 ps | 36.9 ps at SS, 35.5 ps at FF (clk) | own-checks-3 (make own-clock-skew) |
 | Sustained throughput | >= 0.85 legs a cycle | 0.893 | bench workload, seed 1, in sign-off |
 | Decision latency | <= 12 cycles | 11 | bench latency, in sign-off |
 | Header latency, egress idle | <= 15 cycles | 13 (15 under status-slot contention, reported apart) | bench latency, in sign-off |
-| Idle standard-cell power | <= 15% of workload | 3.26% (1.546 mW against 47.416 mW, TT); 18.9% before the clock gates | own-checks-2 (make own-idle-power) |
-| Static IR drop | 3% (2.4% top + 0.6% slice) | top 1.17%, slice 0.50%, 1.66% in all | mqr_top-signoff-3 (power and ir alone); risk_slice-signoff-5; own-checks-2 |
-| SLVT share | <= 35% a level | slice 2.6%, top 4.7% | own-checks-2 (make own-slvt) |
-| Slice starting utilization | 52% | 51.9% | own-checks-2 (make own-targets) |
-| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | own-checks-2 |
-| Channels between slices | <= 12 um | 10.2 um | own-checks-2 |
-| Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-5; mqr_top-signoff-3 |
-| Cells, synthesis | about 102,000 in all | slice 17,296, top 15,669, all levels 84,853 | risk_slice-signoff-5; mqr_top-signoff-3 |
-| Cells, placed | | slice 20,461, top 22,544, all levels 104,388 | risk_slice-signoff-5; mqr_top-signoff-3 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 95% | risk_slice-signoff-5; mqr_top-signoff-3 |
+| Idle standard-cell power | <= 15% of workload | 3.10% (1.459 mW against 47.005 mW, TT); 18.9% before the clock gates | own-checks-3 (make own-idle-power) |
+| Static IR drop | 3% (2.4% top + 0.6% slice) | top 1.17%, slice 0.41%, 1.58% in all | mqr_top-signoff-4; risk_slice-signoff-6; own-checks-3 |
+| SLVT share | <= 35% a level | slice 2.91%, top 4.23% | own-checks-3 (make own-slvt) |
+| Slice starting utilization | 52% | 51.9% | own-checks-3 (make own-targets) |
+| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | own-checks-3 |
+| Channels between slices | <= 12 um | 10.2 um | own-checks-3 |
+| Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-6; mqr_top-signoff-4 |
+| Cells, synthesis | about 102,000 in all | slice 17,296, top 15,717, all levels 84,863 (sign-off's count) | risk_slice-signoff-6; mqr_top-signoff-4 |
+| Cells, placed | | slice 20,412, top 23,671, all levels 105,319 | risk_slice-signoff-6; mqr_top-signoff-4 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 95% | risk_slice-signoff-6; mqr_top-signoff-4 |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
 Open:
 
-- The top's whole sign-off must be run once more with the slice's report in
-  place from its start, for SIGNOFF PASS; then `signoff run --release` at the
-  top, and release 1.0.
-- On the final top the slice's reset input arrives 38 ps past its budget
-  (flat timing passes); the budget is to be widened or the top's reset path
-  held to it.
-- `make signoff` from a clean checkout has not been run since the clock gates
-  and the new budgets; these figures come from the runs named.
-- The survivors that only the bench probe catches (gates held open) count
-  as survivors in sign-off, whose bench may not reach inside the design.
+- The leg requests into `u_slice0` arrive 83 ps past their budget: their
+  band register was placed over slice 1. The top's flow does not hold its
+  side of the slice pins to the budgets (integration notes, Slice port
+  budgets).
+- The top's release run (`signoff run --release`) has not been made; it
+  takes as long as a whole run (about 95 minutes).
+- `make signoff` from a clean checkout into an empty build folder has not
+  been run as one command; the layouts were rebuilt from a clean checkout
+  and compared instead.
+- Three slice mutants that act only with a fifth write-window entry
+  survive; two slice and two top survivors are caught only by the bench
+  probe, which sign-off's bench cannot include.
 - SRAM timing and power rest on the kit's typical-only SRAM model.
 
 RTL freeze
@@ -84,7 +90,7 @@ Layout
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts for each level |
 | `scripts/` | the project's own checks (layout targets, flat timing, skew, scan shift, SLVT share, IR sum) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the plan, the interface specification, the design review and integration notes |
+| `doc/` | the plan, the interface specification, the design review, integration notes and release notes |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `tools/` | everything specific to the tools used: make include, synthesis script, versions |
 
