@@ -46,6 +46,7 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
+set slice_pin_reach 20.0                ;# um, most that a register driving a slice input may stand aside its pin
 set port_buffer BUFx2_ASAP7_75t_R
 set vt_flavours {RVT {_R$} LVT {_L$} SLVT {_SL$}}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}

@@ -40,6 +40,29 @@ read_constraints
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/9_global_route.incremental.rpt
 estimate_parasitics -global_routing
+
+# SECOND ROUND
+# Rerouting the repaired nets can take back what the repair gained: after
+# the slice input registers moved, the rej_ready paths fell from +22.6 ps
+# in the repair's estimate to -38.4 ps on the new routes, one of them
+# through a hold buffer that the shift mode's hold repair had put on a
+# func-critical input. Where the new routes miss setup, setup repair runs
+# again on them, keeping every buffer (hold buffers included), and hold is
+# repaired again in both modes with the same setup margin.
+if {[worst_slack -max] < 0} {
+  puts [format "second round: setup slack %.1f ps on the new routes" [worst_slack -max]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  repair_timing -hold -hold_margin 6 -setup_margin 40
+  set ::SIGNOFF_MODE shift
+  read_constraints
+  repair_timing -hold -hold_margin 6 -setup_margin 40
+  set ::SIGNOFF_MODE func
+  read_constraints
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/9_global_route.second.rpt
+  estimate_parasitics -global_routing
+}
 report_stage 9_global_route
 report_worst_slack -min -digits 1
 check_port_buffers
