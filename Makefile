@@ -39,11 +39,15 @@ signoff: tools-present
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 
+# SIGNOFF_FLAGS adds to both runs, for example --release for the release
+# bars or --record to renew the record.
+SIGNOFF_FLAGS ?=
+
 signoff-slice:
-	$(SIGNOFF) run signoff/risk_slice.toml -j 4 --out build/signoff/risk_slice
+	$(SIGNOFF) run signoff/risk_slice.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/risk_slice
 
 signoff-top:
-	$(SIGNOFF) run signoff/mqr_top.toml -j 4 --out build/signoff/mqr_top
+	$(SIGNOFF) run signoff/mqr_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mqr_top
 
 clean:
 	rm -rf build/*

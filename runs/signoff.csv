@@ -8,19 +8,19 @@ mqr_top,bench_idle_start_ns,4790
 mqr_top,bench_legs_per_cycle,0.893
 mqr_top,bench_short_legs_per_cycle,0.521
 mqr_top,bench_short_mac_bound_legs_per_cycle,0.521
-mqr_top,cell_area_um2,3704.46
+mqr_top,cell_area_um2,3691.01
 mqr_top,core_area_um2,136789
 mqr_top,die_area_um2,140094
 mqr_top,excepted_endpoints,352
 mqr_top,exceptions,8
-mqr_top,hold_slack_ns,0.005326
+mqr_top,hold_slack_ns,0.008761
 mqr_top,max_delays_ns,1.0343
 mqr_top,period_ns,1.0343
-mqr_top,power_mw,258.626
-mqr_top,setup_slack_ns,0.08076
+mqr_top,power_mw,258.862
+mqr_top,setup_slack_ns,0.029771
 mqr_top,synth_cells,15717
 mqr_top,timed_endpoints,24666
-mqr_top,wire_length_um,316822
+mqr_top,wire_length_um,316413
 risk_slice,bench_cycles,28013
 risk_slice,bench_decision_latency_cycles,11
 risk_slice,bench_header_latency_cycles,13
