@@ -173,7 +173,7 @@ records and not here.
        clocked at idle.
      - serious
      - Branch clock gates for each unit of the top in the RTL, and leaf gates
-       from synthesis. Idle power is now 3.10% at TT (*Own checks, run 3*).
+       from synthesis. Idle power is now 3.51% at TT (*Own checks, run 4*).
      - own idle-power check; idle run with the gate probe (every gated clock
        stops at idle and restarts); gate fault runs (an edge removed or a
        gate held open fails the run)

@@ -11,7 +11,7 @@ registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
 Both levels are routed and signed off. The layouts are those of *mqr_top,
-sign-off run 4* and *risk_slice, sign-off run 6*, each with SIGNOFF PASS at
+sign-off run 5* and *risk_slice, sign-off run 6*, each with SIGNOFF PASS at
 its level. The pin tables were read from *mqr_top, routed run 2*, whose pins
 the floorplan scripts place the same way in every build. What stays open is
 listed under Open items.
@@ -390,8 +390,9 @@ margin as well as the maximum. The reset's maximum was set once more by the
 same rule from the top of *mqr_top, sign-off run 3*, which brought ``rst_n``
 to the slices at 378.1 ps: 340 ps became 430 ps, and the slice was built
 again on it (*risk_slice, sign-off run 6*). The last column is the top built
-on that slice, the one signed off (*mqr_top, sign-off run 4*). Figures are
-in ps, as maximum / minimum, the maximum at SS and the minimum at FF.
+on that slice with its slice-input registers held over their pins, the one
+signed off (*mqr_top, sign-off run 5*). Figures are in ps, as maximum /
+minimum, the maximum at SS and the minimum at FF.
 
 .. list-table::
    :header-rows: 1
@@ -402,70 +403,70 @@ in ps, as maximum / minimum, the maximum at SS and the minimum at FF.
      - Flat, routed run 1
      - Flat, routed run 2
      - After
-     - Flat, sign-off run 4
+     - Flat, sign-off run 5
    * - leg requests, ``dsp_*``
      - in
      - 568.9 / 0
      - 265.1 / 24.4
      - 294.4 / 26.2
      - 345 / 0
-     - 428.2 / 22.1
+     - 251.4 / 25.0
    * - fill requests, ``fil_*``
      - in
      - 568.9 / 0
      - 284.6 / 23.4
      - 238.4 / 25.9
      - 335 / 0
-     - 276.7 / 24.7
+     - 219.5 / 25.6
    * - record access requests, ``cfg_req_*``
      - in
      - 568.9 / 0
      - 230.2 / 23.5
      - 274.0 / 26.0
      - 325 / 0
-     - 246.9 / 27.5
+     - 218.5 / 29.7
    * - record access responses, ``cfg_rsp_*``
      - out
      - 568.9 / 0
      - 220.0 / -23.6
      - 208.3 / -34.5
      - 270 / -55
-     - 216.2 / -22.6
+     - 223.5 / -25.2
    * - decisions, ``res_*``
      - out
      - 568.9 / 0
      - 411.1 / 28.4
      - 216.2 / -34.3
      - 465 / -55
-     - 256.1 / -15.3
+     - 275.0 / -20.0
    * - credits and status
      - out
      - 568.9 / 0
      - 356.1 / 19.2
      - 289.8 / 10.6
      - 410 / -10
-     - 329.9 / 21.6
+     - 368.6 / 11.8
    * - reset, ``rst_n``
      - in
      - 568.9 / 0
      - 213.4 / 33.0
      - 285.9 / 30.8
      - 430 / 10
-     - 310.0 / 32.4
+     - 247.4 / 43.4
    * - scan, ``scan_en`` and ``scan_in``
      - in
      - 568.9 / 0
      - 193.6 / -1.3
      - 195.9 / 1.8
      - 250 / -25
-     - 193.2 / -4.2
+     - 196.3 / -5.9
    * - scan, ``scan_out``
      - out
      - 568.9 / 0
      - 232.7 / 41.5
      - 172.9 / 41.5
      - 285 / 20
-     - 214.2 / 38.9
+     - 202.3 / 38.9
 
 In ``shift`` the flat figures of every group but scan equal those of
 ``func``, because the same band registers launch and capture them. Those
@@ -547,27 +548,26 @@ slack.
 
 Every budget leaves the routed slice at least 224 ps of setup slack and
 15 ps of hold slack, and flat timing of the same paths at every copy passes
-in both modes at SS and FF (*Own checks, run 3*).
+in both modes at SS and FF (*Own checks, run 4*).
 
 ``make own-slice-budget`` holds the flat figures of the top against these
-budgets. On the signed-off top (*mqr_top, sign-off run 4*) every group is
-inside its budget but the leg requests into ``u_slice0``, which arrive at
-428.2 ps at SS against 345 ps; the other three copies take 202.5 to 228.3 ps.
-The register that launches them, ``u_band.slice_dsp_valid[0]``, stands at
-x = 189 um, over slice 1, where the placer drew it towards the dispatch
-logic; slice 0 spans x = 2 to 97 um. Its wire to the pin takes three
-buffers and 283 ps at SS, while the band registers of the other slices
-stand over or beside their own. The top times the slice by its timing view,
-in which this path has 381.8 ps of slack, so neither placement nor repair
-had a reason to keep the register near its slice. Flat timing passes on the
-path with the same 381.8 ps, and the slice alone meets leg requests up to
-780.2 ps, so no timing check fails, but the budget of 345 ps does not
-describe this top. ``make own-slice-budget`` fails, and the item stays
-open: either the top's flow holds its side of every slice pin to the
-budget (a maximum delay on each band-to-slice path in the layout's
-constraints, or a placement region for each slice's band registers), or the
-slice's leg budget goes to 480 ps (the rule's figure) and the slice and the
-top are built again.
+budgets. On the top of *mqr_top, sign-off run 4* every group was inside its
+budget but the leg requests into ``u_slice0``, which arrived at 428.2 ps at
+SS against 345 ps. The register that launched them,
+``u_band.slice_dsp_valid[0]``, stood at x = 189 um, over slice 1, where
+global placement drew it towards its fan-in; slice 0 spans x = 2 to 97 um.
+The top times the slice by its timing view, in which that path had 381.8 ps
+of slack, so neither placement nor repair had a reason to keep the register
+near its slice. The top's flow now holds its side of the slice inputs: after
+global placement, each register that drives a slice input through buffers
+and inverters only, and stands more than 20 um aside its pin, moves over the
+pin with the cells between, keeping its row (52 registers on this top; their
+fan-in paths have over 300 ps of slack). On the signed-off top (*mqr_top,
+sign-off run 5*) every group of every copy lies inside its budget: the leg
+requests take 210.1 to 251.4 ps over the four copies, and the narrowest
+margins are 41.4 ps on the status outputs of ``u_slice3`` (368.6 ps against
+410 ps) and 7.8 ps on the minimum of the record access responses
+(*Own checks, run 4*).
 
 Clocks
 ------
@@ -622,23 +622,23 @@ Clock gating at the top. ``scan_en`` opens every gate in ``shift``.
      - 230.5
      - 130.2
    * - mean arrival at the top's registers after routing
-     - 426.4
-     - 232.8
+     - 450.8
+     - 242.3
    * - slice clock pins, arrival plus *L*\ :sub:`s` less the top's mean, ``u_slice0`` to ``u_slice3``
-     - +5.4, -1.4, -4.7, +0.9
-     - +10.3, +2.1, +0.1, +5.0
+     - +0.8, -8.5, -10.0, -4.4
+     - +8.1, -0.8, -2.8, +2.5
    * - flat skew over every register of both levels
-     - 36.9
-     - 35.5
+     - 33.2
+     - 36.5
 
 The first row is the figure that the top's clock tree step read, the next
 two are the top's routing step's own, and the last is from ``make
-own-clock-skew`` on the routed levels of both (*Own checks, run 3*), all on
-*mqr_top, sign-off run 4*. The slice clock pins land -4.7 to +10.3 ps against
+own-clock-skew`` on the routed levels of both (*Own checks, run 4*), all on
+*mqr_top, sign-off run 5*. The slice clock pins land -10.0 to +8.1 ps against
 the top's mean, within the 20 ps that the plan allows for matching
 *L*\ :sub:`s`. The skew limit of 100 ps across both levels (*Plan of
-pahang-mqr*, section Insertion delay and skew) is met with 36.9 ps at SS and
-35.5 ps at FF. The ring-buffer SRAMs are clocked about 100 ps ahead of the
+pahang-mqr*, section Insertion delay and skew) is met with 33.2 ps at SS and
+36.5 ps at FF. The ring-buffer SRAMs are clocked about 100 ps ahead of the
 top's gated registers, which the flat check leaves out as memories and the
 sign-off timing covers.
 
@@ -716,7 +716,7 @@ two levels add, so the limit is split between them.
    * - top grid, bumps to the slices' M6 pins
      - 2.4%
      - 1.17% (8.17 mV)
-     - *mqr_top, sign-off run 4*
+     - *mqr_top, sign-off run 5*
    * - slice grid
      - 0.6%
      - 0.41% (2.90 mV)
@@ -724,7 +724,7 @@ two levels add, so the limit is split between them.
    * - both
      - 3%
      - 1.58%
-     - ``make own-ir-sum``, *Own checks, run 3*
+     - ``make own-ir-sum``, *Own checks, run 4*
 
 Both rest on an SRAM power of 6 mW
 for each 256x128 SRAM and 4 mW for each 256x64 SRAM at full access rate, which
@@ -734,9 +734,9 @@ Idle power
 ----------
 
 With clocks running and no traffic the standard-cell power must be at most 15%
-of the workload's. On the layouts of *mqr_top, sign-off run 4* at the typical
-corner it is 1.459 mW at idle against 47.005 mW in the workload, 3.10% (``make
-own-idle-power``, *Own checks, run 3*), and 4.47% at the slow corner for
+of the workload's. On the layouts of *mqr_top, sign-off run 5* at the typical
+corner it is 1.659 mW at idle against 47.226 mW in the workload, 3.51% (``make
+own-idle-power``, *Own checks, run 4*), and 4.81% at the slow corner for
 reference. The activity comes from the bench's workload run and from
 the idle window at the end of its idle run, the power from the routed
 netlists of both levels with extracted parasitics, and the SRAMs are left out.
@@ -774,20 +774,17 @@ returns its input inverted. The slice's scan ports are budgeted 3.14 ns in and
 
 The chains are stitched in the layout, and ``scan_out`` is 0 in the RTL. A
 shift simulation through all 26 chains flushed every one of the 25,267 scan
-flops on the layouts of *mqr_top, sign-off run 4* (*Own checks, run 3*).
+flops on the layouts of *mqr_top, sign-off run 5* (*Own checks, run 4*).
 
 ``make views`` has written the hand-off views of both levels from the layouts
-of *mqr_top, sign-off run 4* and *risk_slice, sign-off run 6*, and ``make
+of *mqr_top, sign-off run 5* and *risk_slice, sign-off run 6*, and ``make
 views-check`` passed on each.
 
 Open items
 ----------
 
-* The leg requests into ``u_slice0`` arrive at 428.2 ps at SS against their
-  budget of 345 ps (Slice port budgets). Flat timing passes with 381.8 ps of
-  slack on the path, and ``make own-slice-budget`` fails on it.
-* The top's whole sign-off with ``--release`` has not been run; the slice's
-  is recorded in *Release 1.0*.
+* The release runs (``signoff run --release``) of both levels are recorded
+  in *Release 1.0*.
 * The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
   routed run 1*, and antennas are not checked because the kit has no antenna
   rules.

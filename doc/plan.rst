@@ -972,7 +972,7 @@ Measured sizes
    * - top cells
      - 14,000
      - 19,531 (5,327 registers); 15,717 with the clock gates
-     - *mqr_top, placed run 1* and *mqr_top, sign-off run 4*, synthesis
+     - *mqr_top, placed run 1* and *mqr_top, sign-off run 5*, synthesis
    * - ``WRITE_WINDOW``
      - 4 (3 to 6)
      - 6
@@ -1004,8 +1004,8 @@ Measured sizes
 
 The design has 4 x 17,296 + 15,717 = 84,901 cells at synthesis (84,863 in
 sign-off's own count of all levels, which counts logic cells) and
-4 x 20,412 + 23,671 = 105,319 as placed (*risk_slice, sign-off run 6* and
-*mqr_top, sign-off run 4*),
+4 x 20,412 + 23,342 = 104,990 as placed (*risk_slice, sign-off run 6* and
+*mqr_top, sign-off run 5*),
 against the requirements' estimate of about 102,000. The slices come in below
 their estimate even at the largest write window, and no logic was added to
 reach it.
@@ -1034,7 +1034,7 @@ ASAP7's scan-ready flop has only an inverted output, so every register also
 needs an inverter (about 5,300 cells). Registers that hold their value needed a
 feedback mux (about 3,400 cells). With the leaf gates of section Clock gating
 at the top these muxes are gone, and the top has 15,717 cells at synthesis
-(*mqr_top, sign-off run 4*).
+(*mqr_top, sign-off run 5*).
 
 Routed slice
 ~~~~~~~~~~~~
@@ -1061,10 +1061,13 @@ Routed slice
      - 0
      - 0
 
-The routed top of *mqr_top, sign-off run 4* has SIGNOFF PASS, a setup slack
-of +80.8 ps at SS and a hold slack of +5.3 ps at FF in sign-off, a static
-drop of 1.17% against its 2.4%, and a skew of 36.9 ps at SS and 35.5 ps at
-FF across both levels in flat timing (*Own checks, run 3*).
+The routed top of *mqr_top, sign-off run 5* has SIGNOFF PASS, a setup slack
+of +29.8 ps at SS and a hold slack of +8.8 ps at FF in sign-off, a static
+drop of 1.17% against its 2.4%, and a skew of 33.2 ps at SS and 36.5 ps at
+FF across both levels in flat timing (*Own checks, run 4*). Its registers
+that drive slice inputs stand over their pins, so that the top keeps its side
+of the slice's port budgets (*Integration notes of pahang-mqr*, section Slice
+port budgets).
 
 RTL freeze
 ----------

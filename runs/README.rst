@@ -145,3 +145,19 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - not applicable
+   * - :doc:`mqr_top-signoff-5`
+     - slice-input registers over their pins, second repair round; whole sign-off, SIGNOFF PASS
+     - +29.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 1 track (first global route)
+     - 0, drc passed
+     - 3,691 um2 of cells
+   * - :doc:`own-checks-4`
+     - own checks on sign-off run 5, all pass
+     - no negative flat slack
+     - 0
+     - no negative flat slack
+     - not applicable
+     - not applicable
+     - not applicable
