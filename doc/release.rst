@@ -1,12 +1,17 @@
 Release 1.0 of pahang-mqr
 =========================
 
-Release 1.0 is the design at commit 75430cf: the RTL frozen at fa2bbe0 with
+Release 1.0 is the design at commit 7025a70: the RTL frozen at fa2bbe0 with
 the clock gates of commit c349cd1, the constraints of both levels with the
-slice's port budgets, and the flow that builds both levels from them. The
-commits after 75430cf change records, documents and the project's own
-checks, not the design or its flow. This page says what the release holds,
-how each level was judged, what is open and how to rebuild it.
+slice's port budgets, and the flow that builds both levels from them, in
+which the top now holds its registers that drive slice inputs over their
+pins. An earlier draft of these notes named commit 75430cf; its top missed
+the slice's leg-request budget, and the top was built again at 7025a70
+before either release run of the top was made. The slice is the same at
+both commits. The commits after 7025a70 change records, documents, the
+pending list and a make variable for the sign-off flags, not the design or
+its flow. This page says what the release holds, how each level was judged,
+what is open and how to rebuild it.
 
 Contents
 --------
@@ -18,7 +23,8 @@ Contents
   GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without
   power pins, SPEF for each extraction corner, and the SDC of each mode
   (*Integration notes of pahang-mqr*, section Hand-off files). None of them
-  is committed; each is rebuilt from the repository.
+  is committed; each is rebuilt from the repository. ``make views`` and
+  ``make views-check`` passed on the layouts of this release.
 * The interface (*Interface of pahang-mqr*), the plan (*Plan of
   pahang-mqr*), the design review table and the integration notes.
 
@@ -38,58 +44,54 @@ Verdicts
      - the same layout with ``signoff run --release``
      - SIGNOFF PASS with the release bars, 29 checks passed
    * - ``mqr_top``
-     - *mqr_top, sign-off run 4*, whole run with the slice's report in
+     - *mqr_top, sign-off run 5*, whole run with the slice's report in
        place, figures recorded
      - SIGNOFF PASS, 29 checks passed, ``levels`` among them
    * - ``mqr_top``
-     - ``signoff run --release``
-     - not run
+     - the same layout with ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 30 checks passed
    * - both levels
-     - *Own checks, run 3*
-     - every own check passes but the comparison of the slice's port budgets
-       with flat timing
+     - *Own checks, run 4*
+     - every own check passes
 
-Main figures, from those runs: setup slack +70.9 ps (slice) and +80.8 ps
-(top) at SS, hold slack +11.5 ps and +5.3 ps at FF, no negative slack in
-flat timing at any slice copy in either mode, skew across the levels
-36.9 ps, 0.893 legs a cycle, decision latency 11 and header latency 13
-cycles, idle power 3.10% of the workload's at TT, static IR drop 1.58% over
-both levels, 84,863 cells at synthesis and 105,319 as placed over all
+Main figures, from those runs: setup slack +70.9 ps (slice) and +29.8 ps
+(top) at SS, hold slack +11.5 ps and +8.8 ps at FF, no negative slack in
+flat timing at any slice copy in either mode, every slice port group within
+its budget at every copy, skew across the levels 33.2 ps at SS and 36.5 ps
+at FF, 0.893 legs a cycle, decision latency 11 and header latency 13
+cycles, idle power 3.51% of the workload's at TT, static IR drop 1.58% over
+both levels, 84,863 cells at synthesis and 104,990 as placed over all
 levels. The README's table gives every target with its figure and run.
 
 Release runs
 ------------
 
-The slice's layout of *risk_slice, sign-off run 6* was judged once more with
-the release bars, which also hold every main figure against the record that
-run 6 wrote::
+Each level's layout was judged once more with the release bars, which also
+hold every main figure against the record that its deciding run wrote::
 
    signoff run signoff/risk_slice.toml -j 4 --release --out build/signoff/risk_slice-release
 
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS risk_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It took 38 minutes. The top's release run, the same command on
-``signoff/mqr_top.toml``, was not made (see Open).
+   signoff run signoff/mqr_top.toml -j 4 --release --out build/signoff/mqr_top-release
+
+   PASS  drc          3 of 3 items passed, 6108 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS mqr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's run took 38 minutes, the top's 102 minutes, both on four threads.
 
 Open
 ----
 
-* The leg requests into ``u_slice0`` arrive at 428.2 ps at SS against their
-  budget of 345 ps. Flat timing passes with 381.8 ps of slack on the path,
-  and the slice alone meets them up to 780.2 ps, so no timing check fails;
-  the budget handed on with the slice does not describe this top. The band
-  register that launches them was placed over slice 1, because the top
-  times the slice by its view and saw no reason to keep it near. ``make
-  own-slice-budget`` fails on it, and with it ``make own-checks``.
-* The top's release run was not made: it takes as long as a whole run,
-  about 95 minutes, and did not fit after the top's deciding run.
-* ``make signoff`` was not run as one command from a clean checkout. A clean
-  checkout at commit 60cda49 rebuilt both levels with ``make`` and gave
-  the same DEF, netlist and parasitics of both levels, byte for byte, and
-  GDS that a layout comparison in klayout finds identical (the files
-  differ in a few bytes that the comparison does not see), so the runs
-  above judged what the repository builds.
+* ``make signoff`` was not run as one command from a clean checkout: the
+  slice's and the top's sign-offs and the own checks take about three hours
+  in a row. A clean checkout at commit 7025a70 rebuilt both levels into an
+  empty build folder and gave the same DEF, netlist and parasitics of both
+  levels, and the same synthesized netlists, byte for byte, and GDS that a
+  layout comparison in klayout finds identical (the files differ in the
+  header's date), so the runs above judged what the repository builds.
 * Three slice mutants that act only with a fifth write-window entry
   survive; two slice and two top survivors are caught only by the bench
   probe, which sign-off's bench cannot include.
@@ -105,12 +107,12 @@ From a clean checkout, with ``build/`` empty or a link to an empty folder::
    make views        # the hand-off views of both levels
    make views-check
 
-The flow runs on four threads and repeats exactly at that count. On the
-machine that made this release the two levels' flows took about 2 and 4
-minutes, the slice's sign-off about 40 minutes and the top's about 95.
-``make signoff`` ends with the own checks, so it fails while the budget
-comparison above fails. Build the slice and the top in separate ``make``
-commands, as ``make signoff`` does: the top's synthesis looks for the
-slice's views when make starts, and a single command that builds both from
-an empty folder synthesizes the top without them (seen once in the clean
-checkout, whose top then stopped in its clock tree step).
+``make signoff SIGNOFF_FLAGS=--release`` gives both sign-off runs the
+release bars. The flow runs on four threads and repeats exactly at that
+count. On the machine that made this release the two levels' flows took
+about 2 and 4 minutes, the slice's sign-off about 40 minutes and the top's
+95 to 113. Build the slice and the top in separate ``make`` commands, as
+``make signoff`` does: the top's synthesis looks for the slice's views when
+make starts, and a single command that builds both from an empty folder
+synthesizes the top without them (seen once in a clean checkout, whose top
+then stopped in its clock tree step).

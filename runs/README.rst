@@ -161,3 +161,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - not applicable
+   * - ``mqr_top`` release run (*Release 1.0*)
+     - the layout of sign-off run 5 with the release bars, SIGNOFF PASS, record 24 of 24
+     - +29.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - as sign-off run 5
+     - 0, drc passed
+     - 3,691 um2 of cells

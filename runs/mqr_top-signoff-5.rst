@@ -123,3 +123,8 @@ A clean checkout at the commit of this layout rebuilt both levels into an
 empty build folder: DEF, netlist, parasitics and the top's synthesized
 netlist equal these byte for byte, and klayout's layout comparison finds
 the GDS of both levels identical.
+
+The same layout then passed the release run (``signoff run
+signoff/mqr_top.toml -j 4 --release``): SIGNOFF PASS with 30 checks, the
+record among them with 24 of 24 figures within the record of this run, in
+102 minutes (*Release 1.0*).
