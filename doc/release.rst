@@ -24,7 +24,10 @@ Contents
   power pins, SPEF for each extraction corner, and the SDC of each mode
   (*Integration notes of pahang-mqr*, section Hand-off files). None of them
   is committed; each is rebuilt from the repository. ``make views`` and
-  ``make views-check`` passed on the layouts of this release.
+  ``make views-check`` passed on the layouts of this release, in the working
+  build and in the clean checkout at commit 7025a70, where they took four
+  minutes and wrote the same LEF, Liberty, SDC and netlist files byte for
+  byte.
 * The interface (*Interface of pahang-mqr*), the plan (*Plan of
   pahang-mqr*), the design review table and the integration notes.
 
