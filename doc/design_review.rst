@@ -190,7 +190,7 @@ records and not here.
      - minor
      - Budgets for every port group, maximum and minimum, from flat timing
        with margin (integration notes, section Slice port budgets). On the
-       signed-off top one group of one copy (leg requests into slice 0)
-       arrives 83 ps past its budget; it is open.
+       top of *mqr_top, sign-off run 5* every group of every copy lies
+       inside its budget (*Own checks, run 4*).
      - flat timing at every slice copy, both modes, SS and FF; the flat
-       figures compared with the budgets (fails on that group)
+       figures compared with the budgets

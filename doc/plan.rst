@@ -890,10 +890,11 @@ Slice ports
 The first budget gives 55% of the period to the path outside the slice and 45%
 to the path inside, in both directions. In the slice's constraints this is an
 input and output delay of 0.569 ns, which leaves 0.465 ns inside, or 0.435 ns
-after uncertainty, for a wire between a pin and a flop. The budget is revised
-once from flat timing. Flat timing of both routed levels shows no negative
-slack with it, and the revision has not been made yet, so the first budget
-still stands.
+after uncertainty, for a wire between a pin and a flop. The budget was
+revised once from flat timing: each port group now has its own maximum and
+minimum delay, taken from what the top's side takes at the worst of the four
+copies, with margin (*Integration notes of pahang-mqr*, section Slice port
+budgets).
 
 Protocol models
 ---------------
@@ -1080,10 +1081,6 @@ change.
 Open points
 -----------
 
-* The top's release run (``signoff run --release``) has not been made.
-* The leg requests into ``u_slice0`` arrive 83 ps past their budget in
-  flat timing, because the band register that launches them stands over
-  slice 1 (*Integration notes of pahang-mqr*, section Slice port budgets).
 * The write window's fifth entry was never reached by the bench, so three
   slice mutants that act only there survive.
 * SRAM timing and power rest on the kit's typical-only SRAM model, and

@@ -1169,8 +1169,10 @@ module mqr_tb;
     ahb_result_t result;
     int bursts = 6;
     int episodes = 60;
+    int window_bursts = 200;
     void'($value$plusargs("bursts=%d", bursts));
     void'($value$plusargs("episodes=%d", episodes));
+    void'($value$plusargs("window_bursts=%d", window_bursts));
     power_up();
 
     // key roles in bank 0 of slice 0
@@ -1213,6 +1215,38 @@ module mqr_tb;
       end
     end
     drain();
+    foreach (fill_keys[i]) for (int field = 5; field < 8; field++) ahb_read(field_addr(fill_keys[i], 3'(field)), result);
+
+    // Write-window fill: writers of distinct keys to bank 0 of slice 0 at full rate, a leg
+    // and a fill side by side, now and then a leg to bank 1, and record reads of bank 0
+    // that arrive at varying points of the burst. Reads of a bank hold back its
+    // write-backs, so held entries pile up and the window reaches its fifth entry.
+    // Every touched record is read back at the end.
+    for (int burst = 0; burst < window_bursts; burst++) begin
+      int count = rng.range(8, 16);
+      int reads = rng.range(1, 3);
+      for (int r = 0; r < reads; r++) begin
+        fork
+          begin
+            automatic int lead = rng.range(0, 30);
+            automatic bit [10:0] target = access_keys[rng.range(0, access_keys.size() - 1)];
+            automatic bit [2:0] field = 3'(rng.range(0, 7));
+            clk_wait(lead);
+            void'(ahb_push(0, field_addr(target, field), 0));
+          end
+        join_none
+      end
+      for (int p = 0; p < count; p++) begin
+        bit [10:0] writer = leg_keys[(burst + p) % leg_keys.size()];
+        if (rng.chance(1, 6)) send_leg(flags(cancel_leg(11'((rng.range(1, 24) << 3) | 4)), p == 0, 0));
+        send_leg(flags(sized_leg(writer), p == 0, p == count - 1));
+        send_fill(fill_keys[(burst + p) % fill_keys.size()], rng.chance(1, 2), 24'(rng.range(1, 40)));
+      end
+      wait_legs_sent();
+      clk_wait(rng.range(0, 12));
+    end
+    drain();
+    foreach (leg_keys[i]) for (int field = 0; field < 8; field++) ahb_read(field_addr(leg_keys[i], 3'(field)), result);
     foreach (fill_keys[i]) for (int field = 5; field < 8; field++) ahb_read(field_addr(fill_keys[i], 3'(field)), result);
 
     // A writer, reads of its bank at each spacing behind it, then its repeat, which must drop.
