@@ -67,3 +67,16 @@ $(eval $(call model_fault,mqr_pipeline,2,missed an earlier result of its key))
 $(eval $(call model_fault,mqr_pipeline,3,pipeline and window drain. violated))
 
 model-faults: $(MODEL_FAULT_LOGS)
+
+# WRITE-WINDOW REACH
+# Bounded covers of the slice's write-window occupancy from reset, under the
+# input rules that the top keeps, for the design and for sign-off's slice
+# mutant 23 (model/formal/window_reach.py). Outside CI: each takes 20 to 45
+# minutes. Unreached within the depth is no proof.
+WINDOW_DEPTH ?= 36
+
+.PHONY: model-window
+model-window:
+	@command -v sby > /dev/null || { echo "model-window: sby not found"; exit 1; }
+	python3 model/formal/window_reach.py --variant design --depth $(WINDOW_DEPTH) --out build/window_formal/design
+	python3 model/formal/window_reach.py --variant m23 --depth $(WINDOW_DEPTH) --out build/window_formal/m23
