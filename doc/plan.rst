@@ -1081,7 +1081,9 @@ change.
 Open points
 -----------
 
-* The write window's fifth entry was never reached by the bench, so three
-  slice mutants that act only there survive.
+* Slice mutant 23, which lets a request in a cycle early while a fill sits
+  in check 1 and the window is full, survives the bench: without an
+  overflow, which no bounded cover or bench run reached, it changes only
+  the cycle of a grant (*Bench, write-window phase, run 1*).
 * SRAM timing and power rest on the kit's typical-only SRAM model, and
   figures that include the SRAMs are estimates.

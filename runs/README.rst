@@ -169,3 +169,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - as sign-off run 5
      - 0, drc passed
      - 3,691 um2 of cells
+   * - :doc:`bench-window-1`
+     - write-window phase in the bench; bench, coverage, mutants, gatesim and power again on both levels (partial runs, all pass); slice mutants 93.3%
+     - as the runs above
+     - 0
+     - as the runs above
+     - not applicable
+     - not applicable
+     - unchanged
