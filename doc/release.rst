@@ -9,9 +9,10 @@ pins. An earlier draft of these notes named commit 75430cf; its top missed
 the slice's leg-request budget, and the top was built again at 7025a70
 before either release run of the top was made. The slice is the same at
 both commits. The commits after 7025a70 change records, documents, the
-pending list and a make variable for the sign-off flags, not the design or
-its flow. This page says what the release holds, how each level was judged,
-what is open and how to rebuild it.
+pending list, a make variable for the sign-off flags, the bench (one more
+phase of the ``same_key`` run) and a bounded model of the write window, not
+the design or its flow (After the release). This page says what the release
+holds, how each level was judged, what is open and how to rebuild it.
 
 Contents
 --------
@@ -88,17 +89,29 @@ The slice's run took 38 minutes, the top's 102 minutes, both on four threads.
 Open
 ----
 
-* ``make signoff`` was not run as one command from a clean checkout: the
-  slice's and the top's sign-offs and the own checks take about three hours
-  in a row. A clean checkout at commit 7025a70 rebuilt both levels into an
-  empty build folder and gave the same DEF, netlist and parasitics of both
-  levels, and the same synthesized netlists, byte for byte, and GDS that a
-  layout comparison in klayout finds identical (the files differ in the
-  header's date), so the runs above judged what the repository builds.
-* Three slice mutants that act only with a fifth write-window entry
-  survive; two slice and two top survivors are caught only by the bench
-  probe, which sign-off's bench cannot include.
+* Slice mutant 23 survives the bench: without an overflow of the write
+  window, which no bounded cover or bench run reached, it changes only the
+  cycle of a grant (*Bench, write-window phase, run 1*). Two slice and two
+  top survivors are caught only by the bench probe, which sign-off's bench
+  cannot include.
 * SRAM timing and power rest on the kit's typical-only SRAM model.
+
+After the release
+-----------------
+
+* ``make signoff SIGNOFF_FLAGS=--release`` ran as one command from a clean
+  checkout of commit dd7e1b0, whose design and flow are those of 7025a70,
+  into an empty build folder: SIGNOFF PASS with the release bars at both
+  levels, every own check passing, in about three hours (*Whole sign-off
+  from a clean checkout, run 1*). Its DEF and netlists equal the release's
+  byte for byte and its GDS by klayout's layout comparison (the files differ
+  in the header's date).
+* The bench's ``same_key`` run gained a phase that fills the slice's write
+  window to its fifth entry (commit 4048efa). It catches slice mutants 13
+  and 18, which had survived: the slice's mutant figure is now 93.3%. The
+  design, its layouts and every recorded figure are unchanged; sign-off's
+  checks that run the bench passed again on both levels with it (*Bench,
+  write-window phase, run 1*).
 
 Rebuilding
 ----------

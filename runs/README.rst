@@ -177,3 +177,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - unchanged
+   * - :doc:`make-signoff-1`
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout into an empty build: both levels SIGNOFF PASS with the release bars, own checks all pass
+     - +70.9 / +29.8 (sign-off)
+     - 0
+     - +11.5 / +8.8 (sign-off)
+     - as the runs above
+     - 0, drc passed
+     - 3,531 / 3,691 um2 of cells

@@ -24,13 +24,16 @@ levels give SIGNOFF PASS with the release bars, every main figure within its
 record. Every own check passes on
 these layouts (own-checks-4), the comparison of flat timing with the slice's
 port budgets included. Release 1.0 (`doc/release.rst`) is made from them.
-The layouts of both levels were rebuilt from a clean checkout of commit
-7025a70 into an empty build folder and came out identical to the signed-off
-ones (DEF, netlist, parasitics byte for byte, GDS by layout comparison); a
-whole `make signoff` from a clean checkout, as one command, was not run.
+A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit dd7e1b0 (the design of 7025a70) into an empty build folder built
+both levels, gave SIGNOFF PASS with the release bars at both, and passed
+every own check, as one command (make-signoff-1); its layouts equal the
+signed-off ones (DEF and netlists byte for byte, GDS by layout comparison).
 Every figure below comes from the design at commit 7025a70 (the top's
 slice-input registers held over their pins); the slice's layout is that of
-commit 75430cf, unchanged since.
+commit 75430cf, unchanged since. The bench gained a write-window phase
+afterwards (commit 4048efa); its checks were run again on both levels
+(bench-window-1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,18 +54,18 @@ commit 75430cf, unchanged since.
 | Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-6; mqr_top-signoff-5 |
 | Cells, synthesis | about 102,000 in all | slice 17,296, top 15,717, all levels 84,863 (sign-off's count) | risk_slice-signoff-6; mqr_top-signoff-5 |
 | Cells, placed | | slice 20,412, top 23,342, all levels 104,990 | risk_slice-signoff-6; mqr_top-signoff-5 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 95% | risk_slice-signoff-6; mqr_top-signoff-5 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 93.3% / 85%, top 93.3% / 95% | bench-window-1 (86.7% / 85% for the slice before that phase, risk_slice-signoff-6) |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
 Open:
 
-- `make signoff` from a clean checkout into an empty build folder has not
-  been run as one command (slice and top sign-off and the own checks take
-  about three hours); the layouts were rebuilt from a clean checkout and
-  compared instead, and each sign-off and own check ran on those layouts.
-- Three slice mutants that act only with a fifth write-window entry
-  survive; two slice and two top survivors are caught only by the bench
-  probe, which sign-off's bench cannot include.
+- Slice mutant 23 survives the bench: it lets a request in a cycle early
+  while a fill sits in check 1 and the write window is full, and without an
+  overflow, which neither a bounded cover of 36 cycles (`make
+  model-window`) nor the bench reached, it changes only the cycle of a
+  grant (bench-window-1). Two slice and two top survivors are caught only
+  by the bench probe, which sign-off's bench cannot include; slice mutants
+  30 and 90 and top mutant 93 are argued equivalent in their run records.
 - SRAM timing and power rest on the kit's typical-only SRAM model.
 
 RTL freeze
@@ -110,5 +113,6 @@ bars to both sign-off runs (the release runs of 1.0 were made with the
 `signoff run` command directly). Other targets: `make bench` (every testbench run in the simulator, with the
 clock-gate probe), `make bench-gate-faults`, `make views` (the hand-off
 views of both levels) and `make views-check`, `make own-checks`,
-`make model` (the protocol models, outside CI), `make slice-place`,
+`make model` (the protocol models, outside CI), `make model-window`
+(bounded covers of the slice's write window, outside CI), `make slice-place`,
 `make slice-route slice-views slice-gds`, `make top-place`.
