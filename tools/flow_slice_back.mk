@@ -22,7 +22,8 @@ $(SLICE_BUILD)/8_cts.odb: $(SLICE_BUILD)/7_stitch.odb flow/risk_slice/cts.tcl fl
 	$(call slice_back_step,flow/risk_slice/cts.tcl,8_cts)
 
 # ROUTING
-$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/8_cts.odb flow/risk_slice/route.tcl flow/common/power.tcl $(SLICE_COMMON)
+# The routing step also writes the clock latency that the top's tree allows for.
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/reports/10_route.latency.rpt &: $(SLICE_BUILD)/8_cts.odb flow/risk_slice/route.tcl flow/common/power.tcl $(SLICE_COMMON)
 	$(call slice_back_step,flow/risk_slice/route.tcl,10_route)
 
 # HAND-OFF VIEWS

@@ -27,19 +27,29 @@ endef
 TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_SETTINGS)
 
 # SYNTHESIS
-# risk_slice stays a black box, timed by the slice's slow view where that
-# has been built. Without it synthesis guesses the slice's port timing,
-# which serves the early sign-off check of the constraints.
-TOP_SLICE_VIEWS := $(wildcard $(SLICE_LIB_SLOW) $(SLICE_LEF))
-
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_SLICE_VIEWS)
+# risk_slice stays a black box, timed by the slice's slow view, so the top's
+# synthesis waits for the slice's views and any target builds in one command
+# from an empty folder.
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(SLICE_LIB_SLOW) $(SLICE_LEF)
 	mkdir -p $(TOP_BUILD)/synth
 	@SIGNOFF_MODE=func $(GATESYN_RUN) $(TOP_BUILD)/synth/synth.run.json $(SYNTH_SCRIPT) \
 	  -top mqr_top -files "$(TOP_RTL)" -blackboxes risk_slice -sdc $(TOP_SDC) -out $(TOP_BUILD)/synth \
-	  -threads $(FLOW_THREADS) -libs "$(SLOW_LIBS) $(filter %.lib,$(TOP_SLICE_VIEWS))" \
-	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(TOP_SLICE_VIEWS))" -clock_gating 1 \
+	  -threads $(FLOW_THREADS) -libs "$(SLOW_LIBS) $(SLICE_LIB_SLOW)" \
+	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)" -clock_gating 1 \
 	  > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	cp $(TOP_BUILD)/synth/synth.v $@
+
+# The early sign-off of the constraints, in continuous integration, runs
+# before the slice is routed. Its synthesis guesses the slice's port timing.
+TOP_EARLY := $(TOP_BUILD)/early
+
+$(TOP_EARLY)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(TOP_EARLY)
+	@SIGNOFF_MODE=func $(GATESYN_RUN) $(TOP_EARLY)/synth.run.json $(SYNTH_SCRIPT) \
+	  -top mqr_top -files "$(TOP_RTL)" -blackboxes risk_slice -sdc $(TOP_SDC) -out $(TOP_EARLY) \
+	  -threads $(FLOW_THREADS) -libs "$(SLOW_LIBS)" \
+	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" -clock_gating 1 \
+	  > $(TOP_EARLY)/synth.log 2>&1 || { tail -30 $(TOP_EARLY)/synth.log; exit 1; }
 
 # LAYOUT
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB_SLOW) flow/mqr_top/floorplan.tcl \
@@ -79,8 +89,8 @@ top-check-layout: $(TOP_BUILD)/6_place.odb
 
 # SIGN-OFF CONSTRAINTS
 .PHONY: top-early
-top-early: $(TOP_BUILD)/synth.v
-	$(SIGNOFF) run signoff/mqr_top.toml --early $(TOP_BUILD)/synth.v --out build/signoff-early-top
+top-early: $(TOP_EARLY)/synth.v
+	$(SIGNOFF) run signoff/mqr_top.toml --early $(TOP_EARLY)/synth.v --out build/signoff-early-top
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-global-place top-place top-pictures
 top-synth: $(TOP_BUILD)/synth.v
