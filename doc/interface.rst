@@ -5,8 +5,8 @@ pahang-mqr takes quote tables from the host one leg per beat, checks every
 changed leg against the limits of its instrument, and sends the surviving legs
 to the MAC as the entries of one message. This note gives what is seen at the
 ports and registers of ``mqr_top`` and of the hardened partition
-``risk_slice``. A testbench written from it alone must be able to predict every
-output word.
+``risk_slice``, as of release 1.1, which added the trading halt. A testbench
+written from it alone must be able to predict every output word.
 
 All data ports use valid/ready handshakes. A transfer happens on a rising
 ``clk`` edge at which both are high. Once raised, ``valid`` and the data stay
@@ -119,7 +119,8 @@ A leg with the first flag while a message is open closes the open message
 before itself, as if the previous leg had carried the last flag. A leg without
 the first flag while no message is open opens one. A message holds 1 to 256
 legs. Legs past the 256th of a message are not checked, get an over-length
-status word each and are never sent.
+status word each and are never sent. Legs accepted while trading is halted
+are not checked either (see Trading halt).
 
 Every message gets an 8-bit sequence number, counted from 0 after ``rst_n`` and
 incremented for each message opened. The leg index is the leg's place in its
@@ -239,7 +240,7 @@ Status words
    * - Bits of ``rej_data``
      - Field
    * - 63:62
-     - type: 0 leg reject, 1 fill overfill, 2 over-length leg
+     - type: 0 leg reject, 1 fill overfill, 2 over-length leg, 3 halted leg
    * - 61:59
      - reason (types 0 and 2), else 0
    * - 58
@@ -247,16 +248,17 @@ Status words
    * - 57:47
      - instrument key
    * - 46:39
-     - message sequence number (types 0 and 2), else 0
+     - message sequence number (types 0, 2 and 3), else 0
    * - 38:31
-     - leg index, its low 8 bits (types 0 and 2), else 0
+     - leg index, its low 8 bits (types 0, 2 and 3), else 0
    * - 30:24
      - 0
    * - 23:0
      - excess quantity (type 1), else 0
 
 Status words of one slice leave in the order of its decisions. Between slices,
-and against over-length words, the order is free. No word is lost while
+and against over-length and halted words, the order is free. Over-length and
+halted words leave in the order in which their legs were accepted. No word is lost while
 ``rej_ready`` is held low: the leg and fill links stall instead.
 
 Egress frames
@@ -286,7 +288,8 @@ while their valid is 0.
      - message sequence number
    * - header 0
      - 87:72
-     - legs in the message, up to 256
+     - legs of the message sent to slices, up to 256 (over-length and halted
+       legs are not counted)
    * - header 0
      - 71:0
      - 0
@@ -317,7 +320,9 @@ while their valid is 0.
 
 At most 16 messages are open at once. A message is open from its first leg
 until its frame has left or, when nothing survives, until it reaches the head
-of the drain after its last leg is decided. While 16 are open, ``leg_ready``
+of the drain once its last leg is accepted and every leg sent to a slice is
+decided. A message whose legs were all halted or over-length is such a message
+without survivors. While 16 are open, ``leg_ready``
 is low, also for a leg that would continue the open message, because a
 registered ready cannot see the next leg's flags.
 
@@ -332,6 +337,44 @@ high. The limits are 12 and 15.
 The sustained rate is at least 0.85 legs a cycle on the workload of the plan
 (messages of 16 to 64 legs, keys uniform, a third of legs changed,
 ``mac_ready`` high on 100 of every 123.75 cycles).
+
+Trading halt
+------------
+
+Bit 0 of CONTROL, ``HALT``, stops quoting (see AHB-Lite slave). The main
+domain keeps its own copy of ``HALT``, taken through a two-flop synchronizer
+on ``clk``, and every leg is judged by that copy in the cycle that accepts it.
+A leg accepted while the copy is 1 is halted, whether it opens a message or
+continues one. A halted leg:
+
+* goes to no slice and changes no record,
+* gets a status word of type 3 with its key, sequence number and leg index,
+  reason 0, also when it lies past the 256th leg of its message,
+* takes its place in the message's leg index, and when it opens a message it
+  takes the next sequence number, like any other leg.
+
+Fills and AHB record accesses go on as usual during a halt.
+
+A message whose legs are all halted has no survivors and sends nothing. A
+message that is open when the halt takes effect keeps the legs accepted before
+it. These are checked, written and sent as usual, and the message's frame
+carries only their survivors, with a header that counts only the legs sent to
+slices. When the halt is cleared while a message is open, the legs accepted
+after that continue the message and are processed as usual.
+
+Let E be the ``fab_clk`` edge that ends the data phase of a write to CONTROL.
+A leg accepted at the fourth rising ``clk`` edge after E or later is judged by
+the written value. A leg accepted at one of the first three edges after E may
+be judged by either value. Within one change the judgement switches once, so
+when one leg is judged by the new value every later leg is too. The halt that
+a ``fab_rst_n`` reset starts is counted the same way from the edge at which
+``HALT`` becomes 1 (see Resets).
+
+Halted legs use the over-length words' path. They need no slice credit and no
+status slot, only room in that path's two-entry FIFO, whose count includes a
+word one edge after its leg is accepted. With ``rej_ready`` high, halted legs
+are therefore accepted at two in every three cycles at most, and the limit of
+16 open messages holds for messages of halted legs as well.
 
 AHB-Lite slave
 --------------
@@ -394,15 +437,24 @@ Unused read bits are 0, and unused write bits are ignored.
      - 0x10000
      - RO
      - bit 0 READY: the main domain is out of reset and every slice has
-       cleared its records; other bits 0
+       cleared its records; bit 1 HALTED: the main domain's copy of
+       ``HALT``, through a two-flop synchronizer on ``fab_clk``; other bits 0
+   * - CONTROL
+     - 0x10004
+     - RW
+     - bit 0 HALT: legs are halted (see Trading halt); 1 after ``fab_rst_n``,
+       cleared only by a write of 0; other bits read 0 and ignore writes
 
-A record access takes wait states while it crosses to ``clk`` and back
-(typically 10 to 14 ``fab_clk`` cycles). ``HRDATA`` is defined only in the last
+STATUS and CONTROL take zero-wait OKAY accesses. A write to CONTROL takes
+effect at the edge that ends its data phase, and a read of CONTROL returns the
+value of the last write, also when it directly follows that write. A record
+access takes wait states while it crosses to ``clk`` and back (typically 10
+to 14 ``fab_clk`` cycles). ``HRDATA`` is defined only in the last
 cycle of an OKAY read. These accesses end at once, without wait states, with
 the two-cycle ERROR response and have no effect: a size other than 32 bits,
 an unaligned address, a write to field 6 or 7, a write to STATUS, an address
-with ``HADDR[16]`` = 1 other than 0x10000, and a record access while READY is
-0. A record access that the main domain has not yet acknowledged when it
+with ``HADDR[16]`` = 1 other than 0x10000 and 0x10004, and a record access
+while READY is 0. A record access that the main domain has not yet acknowledged when it
 enters reset ends with ERROR after its wait states (see Resets).
 
 Resets
@@ -431,19 +483,28 @@ slave takes a transfer from the third ``fab_clk`` edge on.
        within 3 ``fab_clk`` cycles of assertion until the clear is done. A
        record access that is under way ends with ERROR, unless the AHB side
        had already taken its acknowledge, in which case it ends OKAY with its
-       own data.
+       own data. The main domain's copy of ``HALT`` is 1 during the reset and
+       follows CONTROL again within three ``clk`` edges of release.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
-     - The AHB slave returns to idle. A record access that is under way may
-       take effect or not, and is not reported. The first access after
-       release is served correctly, and READY keeps its value, because its
-       synchronizer is not reset by ``fab_rst_n``. Traffic on ``clk`` is not
-       affected.
+     - The AHB slave returns to idle and ``HALT`` is set to 1, from the fifth
+       ``fab_clk`` edge after the reset pin falls, so quoting stops (see
+       Trading halt) until a write of 0. A lost control plane thus halts
+       trading. A record access that is under way may take effect or not, and
+       is not reported. The first access after release is served correctly,
+       and READY and HALTED keep following the main domain, because their
+       synchronizers are not reset by ``fab_rst_n``. Fills, record accesses
+       and legs accepted before the halt takes effect are not affected.
 
 Both together act as both. A port accepts nothing while the logic behind it is
 in reset. The first cycle in which ``leg_ready`` or ``fill_ready`` is high
 after reset takes a transfer, and so does an AHB access in the first cycle
 after READY rises.
+
+Power-up applies both resets, so trading starts halted. Bring-up waits for
+READY, loads the limits of every instrument that will be quoted, and then
+writes 0 to CONTROL. Legs sent before that are halted. HALTED reads 0 once
+the main domain has taken the write.
 
 Scan
 ----

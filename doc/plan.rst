@@ -395,6 +395,8 @@ handshake.
   ``fab_clk``.
 * ``rst_n`` and ``fab_rst_n`` each pass a reset synchronizer in their
   domain.
+* From release 1.1, CONTROL.HALT is synchronized into ``clk`` (reset to 1 by
+  the main reset), and that copy back into ``fab_clk`` for STATUS.HALTED.
 
 The plan has no multicycle or false path inside one clock.
 
@@ -1077,6 +1079,72 @@ The RTL is frozen at commit fa2bbe0, after the testbench passed every run and
 the slice passed its whole sign-off but for the mutant bar. Later RTL changes
 need a reason from a report, a review or a failing test, recorded with the
 change.
+
+Release 1.1: trading halt
+-------------------------
+
+The card's risk controls need a kill switch that stops quoting within a few
+cycles of one AHB write, and chip integration already holds the layout of
+release 1.0. The halt is therefore a functional ECO on the routed top.
+Release 1.0's RTL, constraints and flow stay as they are and still rebuild
+its databases. *Interface of pahang-mqr*, section Trading halt, gives the
+function.
+
+Design:
+
+* AHB slave: CONTROL at 0x10004 with ``HALT`` in a ``fab_clk`` flop, set by
+  the fab reset and written at the edge that ends a write's data phase. A
+  read right after the write is forwarded the written value. STATUS bit 1
+  reads the main copy through a second synchronizer, not reset by
+  ``fab_rst_n`` for the same reason as READY's.
+* Main copy: a two-flop ``mqr_sync`` on the free-running ``clk``, reset to
+  1. Power-up is halted, and a fab reset alone starts a halt and never ends
+  one, so a lost control plane stops quoting.
+* Dispatcher: a leg accepted while the main copy is 1 takes the over-length
+  decision, so it goes to no slice and is admitted on the over-length FIFO's
+  room alone, with no slice credit or status slot. A leg that opens a
+  message still opens it (sequence number, table entry) like any other.
+* Packer: a message opened by a halted leg starts with no expected
+  decisions. The rule for messages without survivors then releases it once
+  its last leg is seen.
+* Reject merge: the over-length FIFO carries a halted bit, and the status
+  word builder gives type 3 for it.
+* The slices are untouched.
+
+The bound follows from the synchronizer. The main copy is read by the leg
+decision in the cycle that accepts a leg, so a leg accepted at ``clk`` edge
+n is judged by the second stage's value after edge n-1. Counting the edges
+after the ``fab_clk`` edge E that writes ``HALT``, the first stage may miss
+edge 1 (setup or metastability) but takes the new value at edge 2 at the
+latest, the second stage at edge 3, and a leg accepted at edge 4 or later
+is judged by it. The specification states three edges.
+
+The rate follows from the over-length FIFO. Its room counts the word in the
+dispatcher's event register, which lands in the FIFO one edge after the leg
+is accepted, and a word leaves for the status register one edge after it
+lands. With two entries, back-to-back halted legs are accepted at two in
+every three cycles while ``rej_ready`` is high. Halting is not a trading
+path, and the specification states that rate instead of deepening the FIFO.
+
+Implementation:
+
+* The RTL and bench changes are patches in ``eco/``, which make applies to
+  a copy of ``rtl/`` and ``tb/`` under ``build/eco``. The patched RTL is
+  synthesized with release 1.0's script and the slice's views, and that
+  netlist is the reference for equivalence.
+* A patch generator compares the two syntheses register by register, by
+  random simulation with named leaves, and copies the new logic of every
+  register, clock-gate enable and slice input whose function changed into
+  release 1.0's routed database, reusing every existing net whose function
+  is unchanged.
+* The ECO script locks every start cell where it is, places the new cells in
+  free rows beside the logic they join, hangs each new flop on the nearest
+  existing leaf net of its free-running clock, stitches it into a chain of
+  its own domain (the AHB side into the ``fab_clk`` chain), routes
+  incrementally and repairs setup and hold only on the nets that it touched.
+* The ECO's sign-off has a configuration of its own with the same locked
+  limits, a ``[frozen]`` table against release 1.0's top, the two new
+  crossings, and goals on the size of the change and on the halt bound.
 
 Open points
 -----------

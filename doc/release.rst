@@ -127,8 +127,8 @@ From a clean checkout, with ``build/`` empty or a link to an empty folder::
 release bars. The flow runs on four threads and repeats exactly at that
 count. On the machine that made this release the two levels' flows took
 about 2 and 4 minutes, the slice's sign-off about 40 minutes and the top's
-95 to 113. Build the slice and the top in separate ``make`` commands, as
-``make signoff`` does: the top's synthesis looks for the slice's views when
-make starts, and a single command that builds both from an empty folder
-synthesizes the top without them (seen once in a clean checkout, whose top
-then stopped in its clock tree step).
+95 to 113. The top's synthesis names the slice's views as prerequisites, so
+any single target (``make top-gds``, ``make views``, ``make signoff``) builds
+both levels in order in one command from an empty folder. Until commit
+7c55f53 it found the views by a pattern when make started, and a single
+command from an empty folder synthesized the top without them.
