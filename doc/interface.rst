@@ -359,12 +359,14 @@ A message whose legs are all halted has no survivors and sends nothing. A
 message that is open when the halt takes effect keeps the legs accepted before
 it. These are checked, written and sent as usual, and the message's frame
 carries only their survivors, with a header that counts only the legs sent to
-slices. When the halt is cleared while a message is open, the legs accepted
-after that continue the message and are processed as usual.
+slices. A message stays halted from its first halted leg to its end: its
+later legs are halted too, even when the halt is cleared before they arrive,
+so that a frame never leaves out a leg from its middle. The next message is
+judged as usual.
 
 Let E be the ``fab_clk`` edge that ends the data phase of a write to CONTROL.
 A leg accepted at the fourth rising ``clk`` edge after E or later is judged by
-the written value. A leg accepted at one of the first three edges after E may
+the written value (a leg of a message that is already halted stays halted). A leg accepted at one of the first three edges after E may
 be judged by either value. Within one change the judgement switches once, so
 when one leg is judged by the new value every later leg is too. The halt that
 a ``fab_rst_n`` reset starts is counted the same way from the edge at which
@@ -484,7 +486,7 @@ slave takes a transfer from the third ``fab_clk`` edge on.
        record access that is under way ends with ERROR, unless the AHB side
        had already taken its acknowledge, in which case it ends OKAY with its
        own data. The main domain's copy of ``HALT`` is 1 during the reset and
-       follows CONTROL again within three ``clk`` edges of release.
+       follows CONTROL again before ``leg_ready`` rises.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
      - The AHB slave returns to idle and ``HALT`` is set to 1, from the fifth

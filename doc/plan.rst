@@ -1100,13 +1100,26 @@ Design:
 * Main copy: a two-flop ``mqr_sync`` on the free-running ``clk``, reset to
   1. Power-up is halted, and a fab reset alone starts a halt and never ends
   one, so a lost control plane stops quoting.
-* Dispatcher: a leg accepted while the main copy is 1 takes the over-length
-  decision, so it goes to no slice and is admitted on the over-length FIFO's
-  room alone, with no slice credit or status slot. A leg that opens a
-  message still opens it (sequence number, table entry) like any other.
+* Leg port: the ingress register and its skid entry gain one bit, the main
+  copy as the port takes the leg, so a leg that waits in the skid entry is
+  still judged by the cycle that accepted it.
+* Dispatcher: a halted leg takes the over-length decision, so it goes to no
+  slice and is admitted on the over-length FIFO's room alone, with no slice
+  credit or status slot. A leg that opens a message still opens it
+  (sequence number, table entry) like any other, and still waits for its
+  table entry, because a message without survivors can free its entry while
+  an older frame is still leaving. A flop (``message_halted``) keeps the
+  rest of a message halted after its first halted leg. Without it, a halt
+  cleared within a message would let later legs through whose ring rows
+  follow the last leg sent, and the egress, which takes a leg's index from
+  its row, would give them wrong indices.
 * Packer: a message opened by a halted leg starts with no expected
   decisions. The rule for messages without survivors then releases it once
-  its last leg is seen.
+  its last leg is seen. The head entry's last flag is also cleared when its
+  drain finishes. Release 1.0 missed this: with a frame held at the MAC and
+  15 messages without survivors drained behind it, the drain came round to
+  the held frame's entry and sent the frame again. Halted messages make that
+  case easy to reach, and release 1.1 fixes it with the same change.
 * Reject merge: the over-length FIFO carries a halted bit, and the status
   word builder gives type 3 for it.
 * The slices are untouched.
@@ -1125,6 +1138,10 @@ is accepted, and a word leaves for the status register one edge after it
 lands. With two entries, back-to-back halted legs are accepted at two in
 every three cycles while ``rej_ready`` is high. Halting is not a trading
 path, and the specification states that rate instead of deepening the FIFO.
+A halted leg that waits in the same cycle as a fill to its key's slice still
+takes part in the slot-sharing rule, so the fill can wait for a second free
+slot while the leg waits, as beside an over-length leg in release 1.0. It
+delays the fill and changes no outcome.
 
 Implementation:
 
