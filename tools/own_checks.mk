@@ -20,6 +20,9 @@ OWN_SLICE_LEF ?= build/risk_slice/views/risk_slice.lef
 OWN_TOP_REPORT ?= build/signoff/mqr_top/report.json
 OWN_SLICE_REPORT ?= build/signoff/risk_slice/report.json
 OWN_SDC ?= constraints/mqr_top.sdc
+OWN_RTL ?= $(SIM_RTL)
+OWN_RTL_PKG ?= rtl/mqr_pkg.sv
+OWN_BENCH ?= model/mqr_ref_pkg.sv tb/mqr_tb.sv
 OWN_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 
 OWN_LIBS_ss := $(SLOW_LIBS)
@@ -97,7 +100,7 @@ own-slice-alone:
 	$(call own_sessions,scripts/slice_budget.tcl,budget/slice,$(OWN_SLICE_SDC),$(OWN_RUNS))
 
 # FOUR-STATE RESET RUN
-OWN_RESET_X = $(POPPY) sim $(SIM_RTL) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv --timescale 1ns/1ps \
+OWN_RESET_X = $(POPPY) sim $(OWN_RTL) $(wildcard tb/models/*.sv) scripts/reset_x_tb.sv --timescale 1ns/1ps \
   --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) --cache $(OWN_DIR)/poppy_cache
 
 own-reset-x:
@@ -129,7 +132,7 @@ own-cells:
 
 # SCAN SHIFT
 own-scan-shift: own-cells
-	@$(OWN_NETLIST_SIM) rtl/mqr_pkg.sv $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
+	@$(OWN_NETLIST_SIM) $(OWN_RTL_PKG) $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
 	  +cycles=3000 > $(OWN_DIR)/scan_shift.sim.log 2>&1 || { tail -20 $(OWN_DIR)/scan_shift.sim.log; exit 1; }
 	@python3 scripts/scan_shift.py $(OWN_DIR)/scan_shift.sim.log --netlist mqr_top=$(OWN_TOP_NETLIST) \
 	  --netlist risk_slice=$(OWN_SLICE_NETLIST)*$(words $(OWN_SLICES)) > $(OWN_DIR)/scan_shift.log 2>&1; \
@@ -170,7 +173,7 @@ own-slvt:
 # The workload's activity covers its whole run, as sign-off's power does.
 # The simulator escapes $ and . in instance names, which OpenSTA's SAIF
 # reader would keep as part of the name, so the backslashes are taken out.
-OWN_BENCH_SIM = $(OWN_NETLIST_SIM) $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) model/mqr_ref_pkg.sv tb/mqr_tb.sv \
+OWN_BENCH_SIM = $(OWN_NETLIST_SIM) $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_BENCH) \
   --top mqr_tb +seed=1 +period_ns=$(SIM_PERIOD_NS)
 OWN_SAIF_NAMES := s/\\\$$/$$/g; s/\\\././g
 
@@ -189,7 +192,7 @@ endef
 
 # The workload run takes about a quarter of an hour on the netlists, so its
 # activity is kept until a netlist or the bench changes.
-OWN_WORKLOAD_INPUTS = $(OWN_TOP_NETLIST) $(OWN_SLICE_NETLIST) tb/mqr_tb.sv model/mqr_ref_pkg.sv $(wildcard tb/models/*.sv)
+OWN_WORKLOAD_INPUTS = $(OWN_TOP_NETLIST) $(OWN_SLICE_NETLIST) $(OWN_BENCH) $(wildcard tb/models/*.sv)
 
 $(OWN_DIR)/workload.saif: own-cells
 	@if [ -f $@ ] && [ -z "`find $(OWN_WORKLOAD_INPUTS) -newer $@`" ]; then echo "workload activity is up to date"; else \
@@ -268,7 +271,7 @@ own-bad-reset-x:
 own-bad-scan: own-cells
 	@mkdir -p $(OWN_BAD)
 	@sed -f $(OWN_CASES)/scan_break.sed $(OWN_SLICE_NETLIST) > $(OWN_BAD)/slice_broken.v
-	@$(OWN_NETLIST_SIM) rtl/mqr_pkg.sv $(OWN_BAD)/slice_broken.v $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
+	@$(OWN_NETLIST_SIM) $(OWN_RTL_PKG) $(OWN_BAD)/slice_broken.v $(OWN_TOP_NETLIST) scripts/scan_shift_tb.sv --top scan_shift_tb \
 	  +cycles=3000 > $(OWN_BAD)/scan_shift.sim.log 2>&1 || { tail -20 $(OWN_BAD)/scan_shift.sim.log; exit 1; }
 	@python3 scripts/scan_shift.py $(OWN_BAD)/scan_shift.sim.log --netlist mqr_top=$(OWN_TOP_NETLIST) \
 	  --netlist risk_slice=$(OWN_BAD)/slice_broken.v*$(words $(OWN_SLICES)) > $(OWN_BAD)/scan_shift.log 2>&1; \

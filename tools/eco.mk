@@ -1,0 +1,84 @@
+# Functional ECO on the routed top, on the variables of tools.mk, flow_top.mk
+# and flow_top_back.mk, which the root Makefile includes ahead of this file.
+# The start is release 1.0's routed database, which no stage here writes.
+ECO_BUILD := build/mqr_top_eco
+ECO_SOURCE := build/eco
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_START := $(TOP_BUILD)/final.def
+
+# The patched sources, listed as the top's are when the recipe runs.
+ECO_RTL = $(ECO_SOURCE)/rtl/mqr_pkg.sv $(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.sv)) \
+  $(sort $(wildcard $(ECO_SOURCE)/rtl/slice/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/slice/*.sv))) \
+  $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv)))
+
+ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+  ECO_START_DB=$(TOP_BUILD)/final.odb
+
+# $(call eco_step,SCRIPT,LOG)
+define eco_step
+	mkdir -p $(ECO_BUILD)/reports
+	@$(ECO_ENV) $(LAYPNR_RUN) $(1) > $(ECO_BUILD)/$(2).log 2>&1 || { tail -40 $(ECO_BUILD)/$(2).log; rm -f $@; exit 1; }
+endef
+
+# PATCHED SOURCES
+# A hunk that does not apply stops the target, and no reject file is left.
+# The RTL and the bench are patched apart, so that a bench change does not
+# start the layout again.
+ECO_PATCH = patch -p1 -d $(ECO_SOURCE) --batch --forward --no-backup-if-mismatch --reject-file=-
+
+$(ECO_SOURCE)/rtl.patched: $(ECO_RTL_PATCH) $(TOP_RTL)
+	rm -rf $(ECO_SOURCE)/rtl $@
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl $(ECO_SOURCE)/
+	$(ECO_PATCH) < $(ECO_RTL_PATCH)
+	touch $@
+
+$(ECO_SOURCE)/bench.patched: $(ECO_TB_PATCH) $(shell find tb model -name '*.sv')
+	rm -rf $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $@
+	mkdir -p $(ECO_SOURCE)
+	cp -r tb model $(ECO_SOURCE)/
+	$(ECO_PATCH) < $(ECO_TB_PATCH)
+	touch $@
+
+# SYNTHESIS
+# The same script and slice views as the top's own, so that registers keep
+# the names that they have in the routed database.
+$(ECO_BUILD)/synth.v: $(ECO_SOURCE)/rtl.patched $(TOP_SDC) $(SYNTH_SCRIPT) $(SLICE_LIB_SLOW) $(SLICE_LEF)
+	mkdir -p $(ECO_BUILD)/synth
+	@SIGNOFF_MODE=func $(GATESYN_RUN) $(ECO_BUILD)/synth/synth.run.json $(SYNTH_SCRIPT) \
+	  -top mqr_top -files "$(ECO_RTL)" -blackboxes risk_slice -sdc $(TOP_SDC) -out $(ECO_BUILD)/synth \
+	  -threads $(FLOW_THREADS) -libs "$(SLOW_LIBS) $(SLICE_LIB_SLOW)" \
+	  -lefs "$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF)" -clock_gating 1 \
+	  > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -30 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	cp $(ECO_BUILD)/synth/synth.v $@
+
+# FUNCTIONAL PATCH
+# The changed registers' cones of the new netlist, as edits of the routed one.
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(ECO_START) $(SLICE_LIB_SLOW) eco/functional_patch.py
+	python3 eco/functional_patch.py --old $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+	  --database $(TOP_BUILD)/final.v --libs "$(SLOW_LIBS) $(SLICE_LIB_SLOW)" --out $@ --report $(ECO_BUILD)/patch.rpt \
+	  > $(ECO_BUILD)/patch.log 2>&1 || { tail -30 $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }
+
+# EDIT, ROUTE AND GDS
+$(ECO_BUILD)/1_edit.odb: $(ECO_BUILD)/patch.tcl $(ECO_START) eco/edit.tcl $(TOP_BACK_COMMON)
+	$(call eco_step,eco/edit.tcl,1_edit)
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/1_edit.odb eco/route.tcl flow/common/power.tcl $(SLICE_LATENCY) $(TOP_BACK_COMMON)
+	$(call eco_step,eco/route.tcl,2_route)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/mqr_top/gds.py $(SLICE_GDS) $(SLICE_LEF)
+	mkdir -p $(ECO_BUILD)/reports
+	@DESIGN_NAME=mqr_top PLATFORM_DIR=$(PLATFORM_DIR) GDS_DEF=$< GDS_OUT=$@ GDS_IMAGE=$(ECO_BUILD)/reports/final.png \
+	  GDS_LEFS="$(abspath $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(SLICE_LEF))" GDS_CELLS="$(TOP_CELL_GDS)" GDS_BLOCKS="$(SLICE_GDS)" \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/mqr_top/gds.py > $(ECO_BUILD)/3_gds.log 2>&1 \
+	  || { tail -40 $(ECO_BUILD)/3_gds.log; rm -f $@; exit 1; }
+
+.PHONY: eco eco-rtl eco-synth eco-patch eco-edit eco-route eco-gds
+eco-rtl: $(ECO_SOURCE)/rtl.patched $(ECO_SOURCE)/bench.patched
+eco-synth: $(ECO_BUILD)/synth.v
+eco-patch: $(ECO_BUILD)/patch.tcl
+eco-edit: $(ECO_BUILD)/1_edit.odb
+eco-route: $(ECO_BUILD)/final.def
+eco-gds: $(ECO_BUILD)/final.gds
+eco: eco-gds
