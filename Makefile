@@ -11,6 +11,7 @@ include tools/flow_top.mk
 include tools/flow_top_back.mk
 include tools/own_checks.mk
 include tools/views.mk
+include tools/eco.mk
 include mk/model.mk
 
 .PHONY: ci ci-signoff signoff signoff-slice signoff-top clean
