@@ -80,3 +80,33 @@ model-window:
 	@command -v sby > /dev/null || { echo "model-window: sby not found"; exit 1; }
 	python3 model/formal/window_reach.py --variant design --depth $(WINDOW_DEPTH) --out build/window_formal/design
 	python3 model/formal/window_reach.py --variant m23 --depth $(WINDOW_DEPTH) --out build/window_formal/m23
+
+# WRITE-WINDOW PROOF
+# No overflow from reset, for the design and for sign-off's slice mutant 23, by
+# k-induction with the window total as a strengthening invariant and without
+# it, and by abc pdr. Covers show each total reached, and the planted fault of
+# DR-3 must fail its base case on no_overflow (model/formal/window_proof.py).
+# Outside CI: about twelve minutes, most of it in the covers.
+WINDOW_PROOF_DEPTH ?= 12
+WINDOW_TOTAL_DESIGN ?= 6
+WINDOW_TOTAL_M23 ?= 7
+WINDOW_PROOF_OUT ?= build/window_proof
+WINDOW_PROOF := python3 model/formal/window_proof.py
+
+.PHONY: model-window-proof
+model-window-proof:
+	@command -v sby > /dev/null || { echo "model-window-proof: sby not found"; exit 1; }
+	$(WINDOW_PROOF) --variant design --total $(WINDOW_TOTAL_DESIGN) --depth $(WINDOW_PROOF_DEPTH) --out $(WINDOW_PROOF_OUT)/design
+	$(WINDOW_PROOF) --variant m23 --total $(WINDOW_TOTAL_M23) --depth $(WINDOW_PROOF_DEPTH) --out $(WINDOW_PROOF_OUT)/m23
+	$(WINDOW_PROOF) --variant design --without window_total --depth $(WINDOW_PROOF_DEPTH) --out $(WINDOW_PROOF_OUT)/design_plain
+	$(WINDOW_PROOF) --variant m23 --without window_total --depth $(WINDOW_PROOF_DEPTH) --out $(WINDOW_PROOF_OUT)/m23_plain
+	$(WINDOW_PROOF) --variant design --engine pdr --without window_total --out $(WINDOW_PROOF_OUT)/design_pdr
+	$(WINDOW_PROOF) --variant m23 --engine pdr --without window_total --out $(WINDOW_PROOF_OUT)/m23_pdr
+	$(WINDOW_PROOF) --variant design --mode cover --total $(WINDOW_TOTAL_DESIGN) --depth 20 --out $(WINDOW_PROOF_OUT)/design_cover
+	$(WINDOW_PROOF) --variant m23 --mode cover --total $(WINDOW_TOTAL_M23) --depth 20 --out $(WINDOW_PROOF_OUT)/m23_cover
+	@rm -rf $(WINDOW_PROOF_OUT)/no_reserve
+	@status=0; $(WINDOW_PROOF) --variant no-reserve --without window_total --depth 24 --out $(WINDOW_PROOF_OUT)/no_reserve > /dev/null 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'basecase FAIL.*failed no_overflow' $(WINDOW_PROOF_OUT)/no_reserve/report.txt; then \
+	  echo "model-window-proof: planted fault not found (exit $$status), see $(WINDOW_PROOF_OUT)/no_reserve"; exit 1; \
+	fi
+	@cat $(foreach run,design m23 design_plain m23_plain design_pdr m23_pdr design_cover m23_cover no_reserve,$(WINDOW_PROOF_OUT)/$(run)/report.txt)
