@@ -184,12 +184,14 @@ records and not here.
      - Better tests for each, or a written reason why it is equivalent, in
        the sign-off run records. The write-window phase of ``same_key`` now
        catches slice mutants 13 and 18 (*Bench, write-window phase, run 1*).
-       Slice mutant 23 still survives: it changes only the cycle of a grant
-       under a full window unless the window overflows, which no bounded
-       cover or bench run reached; it is listed as a weakness of the bench.
+       Slice mutant 23 still survives. The window was proved unable to
+       overflow under it (*Write-window proof, run 1*), so it only moves the
+       cycle of a grant under a full window, which the bench does not time.
+       It stays listed as a weakness of the bench.
      - latency, idle (busy window and gate probe), same_key (write-window
        phase with read-back), mutant runs of sign-off, bounded window covers
-       (``make model-window``)
+       (``make model-window``), proofs that the window cannot overflow
+       (``make model-window-proof``)
    * - R2-4
      - Every slice input had a minimum external delay of 0, so hold across
        the partition boundary was not budgeted.

@@ -322,9 +322,18 @@ At most 16 messages are open at once. A message is open from its first leg
 until its frame has left or, when nothing survives, until it reaches the head
 of the drain once its last leg is accepted and every leg sent to a slice is
 decided. A message whose legs were all halted or over-length is such a message
-without survivors. While 16 are open, ``leg_ready``
-is low, also for a leg that would continue the open message, because a
-registered ready cannot see the next leg's flags.
+without survivors. The drain reads the survivors of one message at a time
+into the egress buffer, in message order, and its head moves on to the next
+message once the last survivor is read. A message without survivors can
+therefore close while an earlier frame is still held by ``mac_ready``. While
+16 are open, ``leg_ready`` is low, also for a leg that would continue the
+open message, because a registered ready cannot see the next leg's flags.
+
+The 16 open messages take the 16 entries of a message table in sequence
+order. The first leg of a message whose entry is still held, by the message
+16 sequence numbers earlier, is taken at the port and then waits inside the
+block until that entry is free. While it waits, ``leg_ready`` falls once the
+ingress register and its skid entry are full.
 
 Latency and throughput
 ----------------------

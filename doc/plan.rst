@@ -1167,8 +1167,8 @@ Open points
 -----------
 
 * Slice mutant 23, which lets a request in a cycle early while a fill sits
-  in check 1 and the window is full, survives the bench: without an
-  overflow, which no bounded cover or bench run reached, it changes only
-  the cycle of a grant (*Bench, write-window phase, run 1*).
+  in check 1 and the window is full, survives the bench. The window cannot
+  overflow under it (*Write-window proof, run 1*), so it only moves the
+  cycle of a grant, which the bench does not time.
 * SRAM timing and power rest on the kit's typical-only SRAM model, and
   figures that include the SRAMs are estimates.

@@ -89,9 +89,9 @@ The slice's run took 38 minutes, the top's 102 minutes, both on four threads.
 Open
 ----
 
-* Slice mutant 23 survives the bench: without an overflow of the write
-  window, which no bounded cover or bench run reached, it changes only the
-  cycle of a grant (*Bench, write-window phase, run 1*). Two slice and two
+* Slice mutant 23 survives the bench. The write window was proved unable
+  to overflow under it, as in the released design, so it only moves the
+  cycle of a grant (*Write-window proof, run 1*). Two slice and two
   top survivors are caught only by the bench probe, which sign-off's bench
   cannot include.
 * SRAM timing and power rest on the kit's typical-only SRAM model.
@@ -112,6 +112,10 @@ After the release
   design, its layouts and every recorded figure are unchanged; sign-off's
   checks that run the bench passed again on both levels with it (*Bench,
   write-window phase, run 1*).
+* Unbounded proofs on the slice's RTL (``make model-window-proof``), by
+  k-induction and by abc pdr, show that the write window cannot overflow
+  from reset under the top's input rules, in the released design and under
+  slice mutant 23. The design is unchanged (*Write-window proof, run 1*).
 
 Rebuilding
 ----------

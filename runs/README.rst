@@ -185,3 +185,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - as the runs above
      - 0, drc passed
      - 3,531 / 3,691 um2 of cells
+   * - :doc:`window-proof-1`
+     - unbounded proofs on the slice's RTL: no write-window overflow in the design or under slice mutant 23
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - unchanged

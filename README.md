@@ -59,11 +59,11 @@ afterwards (commit 4048efa); its checks were run again on both levels
 
 Open:
 
-- Slice mutant 23 survives the bench: it lets a request in a cycle early
-  while a fill sits in check 1 and the write window is full, and without an
-  overflow, which neither a bounded cover of 36 cycles (`make
-  model-window`) nor the bench reached, it changes only the cycle of a
-  grant (bench-window-1). Two slice and two top survivors are caught only
+- Slice mutant 23 survives the bench. It lets a request in a cycle early
+  while a fill sits in check 1 and the write window is full. Unbounded
+  proofs (`make model-window-proof`) show that the window cannot overflow
+  under it, as in the design, so it only moves the cycle of a grant, which
+  the bench does not time (window-proof-1). Two slice and two top survivors are caught only
   by the bench probe, which sign-off's bench cannot include; slice mutants
   30 and 90 and top mutant 93 are argued equivalent in their run records.
 - SRAM timing and power rest on the kit's typical-only SRAM model.
@@ -114,5 +114,7 @@ bars to both sign-off runs (the release runs of 1.0 were made with the
 clock-gate probe), `make bench-gate-faults`, `make views` (the hand-off
 views of both levels) and `make views-check`, `make own-checks`,
 `make model` (the protocol models, outside CI), `make model-window`
-(bounded covers of the slice's write window, outside CI), `make slice-place`,
+(bounded covers of the slice's write window, outside CI), `make
+model-window-proof` (proofs that the slice's write window cannot overflow,
+outside CI), `make slice-place`,
 `make slice-route slice-views slice-gds`, `make top-place`.
