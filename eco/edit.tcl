@@ -214,8 +214,10 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCKS
-# A flop that the change clocks anew hangs on the nearest leaf of its free
-# clock's tree. Leaves behind a clock gate are passed over, since the new
+# A flop that the change clocks anew hangs on the leaf of its free clock's
+# tree with the nearest register, and is moved beside that register, since a
+# first run that left new flops at their logic read up to 129 ps of clock
+# slew at them. Leaves behind a clock gate are passed over, since the new
 # netlist's gates became hold muxes in the patch.
 proc clock_root {net} {
   set gated 0
@@ -257,7 +259,7 @@ foreach inst [$block getInsts] {
   }
   lassign [clock_root $net] root gated
   if {!$gated && $root ne ""} {
-    dict set leaves $net [list $root [$driver getInst]]
+    dict set leaves $net [list $root $inst]
   }
 }
 
@@ -279,20 +281,40 @@ foreach item $eco_clocked {
   set inst [$block findInst $name]
   set candidates {}
   dict for {net leaf} $leaves {
-    if {[lindex $leaf 0] eq $root} {
-      lappend candidates $net [lindex $leaf 1]
+    if {[lindex $leaf 0] ne $root} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[string match SDFH* [[$sink getMaster] getName]] && [lsearch -exact $new_cells $sink] < 0} {
+        lappend candidates $sink $sink
+      }
     }
   }
   if {![llength $candidates]} {
     error "no free leaf of $root for $name"
   }
-  set leaf [nearest $inst $candidates]
+  set neighbour [nearest $inst $candidates]
+  set leaf [[$neighbour findITerm CLK] getNet]
   set pin [$inst findITerm CLK]
   if {[$pin getNet] ne "NULL"} {
     $pin disconnect
   }
   $pin connect $leaf
-  puts "clock: $name on [$leaf getName] ($root)"
+  $inst setLocation {*}[$neighbour getLocation]
+  puts "clock: $name on [$leaf getName] ($root), beside [$neighbour getName]"
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
 }
 
 # SCAN ENABLE AND CHAINS

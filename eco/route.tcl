@@ -103,7 +103,7 @@ proc repair_round {round} {
   global_route -start_incremental
   if {$round == 1} {
     repair_design
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $::setup_target
   } else {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal
   }
@@ -158,14 +158,16 @@ proc repair_round {round} {
   return $violations
 }
 
-# Rounds go on while setup still gains.
+# Rounds go on while setup still gains. Setup is repaired to 10 ps, because
+# the first ECO run read +2.2 ps here and -1.2 ps in sign-off's timing.
+set setup_target 10
 set last_setup [worst_slack -max]
 for {set round 1} {$round <= 4} {incr round} {
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {[worst_slack -max] >= $setup_target && [worst_slack -min] >= 0} {
     break
   }
   set violations [repair_round $round]
-  if {$round > 1 && [worst_slack -max] < 0 && [worst_slack -max] <= $last_setup + 1.0} {
+  if {$round > 1 && [worst_slack -max] < $setup_target && [worst_slack -max] <= $last_setup + 1.0} {
     break
   }
   set last_setup [worst_slack -max]
