@@ -5,8 +5,9 @@ The plan of pahang-mqr was reviewed against the requirements by working
 concrete cases through it, and the faults that could be shown were fixed in the
 plan. DR-1 to DR-7 come from the review of the architecture plan (*Design review
 of the architecture plan*). DR-8 to DR-10 come from the review of the later
-changes to the specification, and R2-1 to R2-4 from the review of the routed
-design.
+changes to the specification, R2-1 to R2-4 from the review of the routed
+design, and ECO-1 to ECO-5 from the review of the trading halt of release
+1.1 (*Plan of pahang-mqr*, section Release 1.1: trading halt).
 
 Each row names the run or check that covers the case. The runs are those of the
 top-level testbench (workload, latency, samekey, rejects, ahb, resets,
@@ -202,3 +203,56 @@ records and not here.
        inside its budget (*Own checks, run 4*).
      - flat timing at every slice copy, both modes, SS and FF; the flat
        figures compared with the budgets
+   * - ECO-1
+     - Power-up is halted and the host sends a one-leg message. The leg took
+       the over-length path, but the packer loaded one expected decision at
+       the message's opening. No slice decided it, so the drain's head never
+       completed, later frames waited behind it, and with 16 messages open
+       ``leg_ready`` stayed low until ``rst_n``.
+     - serious
+     - The packer counts only legs sent to slices when a message opens, so a
+       message of halted legs has nothing to wait for and is released by
+       the rule for messages without survivors.
+     - messages (halted power-up with one-leg and longer messages, then a
+       clear, every later frame and the open-message limit checked)
+   * - ECO-2
+     - A message opens at cycle 0 and HALT is written at cycle 10. As first
+       planned, the open message completed normally, so its remaining legs
+       were checked, written and sent while STATUS.HALTED already read 1.
+     - serious
+     - Every leg is judged by the main copy in the cycle that the port takes
+       it, opening or not, with a bound of three ``clk`` edges after the
+       write's data phase. A message stays halted from its first halted leg
+       to its end.
+     - spec_cases (HALT set and cleared at 34 positions around a message's
+       legs, records read back), mixed with random halts; the bench's
+       halt-bound figure, a goal of the ECO's sign-off
+   * - ECO-3
+     - Halted words leave from the over-length source, and a slice's status
+       slot is released only by its decision or a word of its own source, so
+       six halted legs to slice 0 would have held its slots for good,
+       stalling fills during the halt and legs after it.
+     - serious
+     - Halted legs are admitted on the over-length FIFO's room alone, with
+       no slice slot.
+     - latency (fills to every slice during a halt, then legs at exact
+       latency and at full rate after the clear)
+   * - ECO-4
+     - The over-length FIFO's room counts the word in flight, so
+       back-to-back halted legs are taken at two in every three cycles, not
+       at the usual rate.
+     - minor
+     - The specification states two in three cycles, and the plan no longer
+       claims the usual rate.
+     - rejects (rate over 600 cycles, at most two halted legs in any three
+       cycles); the bench's halted-rate figure
+   * - ECO-5
+     - Trading runs with HALT at 0 and ``fab_rst_n`` pulses at its minimum
+       length. HALT returns to 1 and every later leg is halted, while the
+       release 1.0 reset table said traffic on ``clk`` is not affected.
+     - minor
+     - Kept, because a lost control plane must stop quoting. The
+       ``fab_rst_n`` row of the reset table says so, and the release 1.0
+       reset run expects it.
+     - resets (each reset alone and both together, halted and not, with an
+       access in the first cycle after each)
