@@ -14,31 +14,36 @@ include tools/views.mk
 include tools/eco.mk
 include mk/model.mk
 
-.PHONY: ci ci-signoff signoff signoff-slice signoff-top clean
+.PHONY: ci ci-signoff signoff signoff-slice signoff-top signoff-eco own-checks-eco eco-frozen-except clean
 
 # CONTINUOUS INTEGRATION
-# Lock, design rules and the testbench through sign-off; the slice through
-# placement with its proof, layout check and early sign-off; the top's
-# synthesized netlist through the early sign-off.
+# Lock, design rules and the testbench through sign-off on the design that
+# ships (release 1.1, the patched RTL and bench); the slice through placement
+# with its proof, layout check and early sign-off; the top's synthesized
+# netlist through the early sign-off.
 ci: tools-present
+	$(MAKE) eco-rtl
 	$(MAKE) ci-signoff
 	$(MAKE) slice-ci
 	$(MAKE) top-early
 	@echo "ci: every check passed"
 
 ci-signoff:
-	$(SIGNOFF) run signoff/mqr_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/mqr_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, the
-# slice first, then the project's own checks across both levels.
+# Every level from its sources to GDS: the slice, release 1.0's top as the
+# ECO's start, and release 1.1's top by the ECO. The sign-off command runs on
+# the slice and on release 1.1's top, then the own checks on release 1.1.
+# Release 1.0's top stands from its release run; signoff-top repeats it.
 signoff: tools-present
 	$(MAKE) slice-ci
 	$(MAKE) slice-stitch slice-cts slice-route slice-views slice-gds
 	$(MAKE) signoff-slice
 	$(MAKE) top-place top-stitch top-cts top-route top-gds
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	$(MAKE) eco
+	$(MAKE) signoff-eco
+	$(MAKE) own-checks-eco
 
 # SIGNOFF_FLAGS adds to both runs, for example --release for the release
 # bars or --record to renew the record.
@@ -49,6 +54,21 @@ signoff-slice:
 
 signoff-top:
 	$(SIGNOFF) run signoff/mqr_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mqr_top
+
+signoff-eco:
+	$(SIGNOFF) run signoff/mqr_top_eco.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mqr_top_eco
+
+# The own checks on release 1.1's top, with its RTL, bench and sign-off report.
+own-checks-eco: eco-rtl
+	$(MAKE) own-checks OWN_DIR=build/own_checks_eco OWN_TOP_NETLIST=$(ECO_BUILD)/final.v \
+	  OWN_TOP_SPEF=$(ECO_BUILD)/final.spef OWN_TOP_DEF=$(ECO_BUILD)/final.def \
+	  OWN_TOP_REPORT=build/signoff/mqr_top_eco/report.json OWN_RTL_PKG=$(ECO_SOURCE)/rtl/mqr_pkg.sv \
+	  OWN_RTL="$(subst rtl/,$(ECO_SOURCE)/rtl/,$(SIM_RTL))" \
+	  OWN_BENCH="$(ECO_SOURCE)/model/mqr_ref_pkg.sv $(ECO_SOURCE)/tb/mqr_tb.sv"
+
+# The ECO's [frozen] exceptions, written again after a change of the ECO.
+eco-frozen-except: $(ECO_BUILD)/final.def
+	python3 eco/frozen_except.py $(ECO_BUILD)/reports/2_route.changes.rpt --out signoff/mqr_top_eco.frozen.toml
 
 clean:
 	rm -rf build/*
