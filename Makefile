@@ -10,8 +10,8 @@ include tools/flow_slice_back.mk
 include tools/flow_top.mk
 include tools/flow_top_back.mk
 include tools/own_checks.mk
-include tools/views.mk
 include tools/eco.mk
+include tools/views.mk
 include mk/model.mk
 
 .PHONY: ci ci-signoff signoff signoff-slice signoff-top signoff-eco own-checks-eco eco-frozen-except clean
