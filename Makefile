@@ -72,3 +72,11 @@ eco-frozen-except: $(ECO_BUILD)/final.def
 
 clean:
 	rm -rf build/*
+
+# ECO PICTURE
+# Release 1.1's top with the cells that the ECO added marked in red.
+runs/mqr_top_eco.png: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def eco/picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_GDS=$(ECO_BUILD)/final.gds \
+	  PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_CHANGES=$(ECO_BUILD)/reports/2_route.changes.rpt \
+	  PICTURE_OUT=$(ECO_BUILD)/reports/eco_marked.png klayout -zz -r eco/picture.py
+	magick $(ECO_BUILD)/reports/eco_marked.png -resize 700x -colors 32 -strip PNG8:$@
