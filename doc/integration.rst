@@ -16,6 +16,31 @@ its level. The pin tables were read from *mqr_top, routed run 2*, whose pins
 the floorplan scripts place the same way in every build. What stays open is
 listed under Open items.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the trading halt (*Interface of pahang-mqr*, section
+Trading halt) as a functional ECO on release 1.0's routed top. The slices
+and their views are unchanged. For integration:
+
+* CONTROL at 0x10004 is new: bit 0 ``HALT`` stops quoting. STATUS gains bit
+  1, HALTED, the main domain's copy of ``HALT``. 0x10004 no longer answers
+  with ERROR.
+* Power-up is halted. Bring-up waits for READY, loads the limits of every
+  instrument that will be quoted, and then writes 0 to CONTROL. HALTED
+  reads 0 once the main domain has taken the write, within three ``clk``
+  edges and then three ``fab_clk`` edges of its synchronizer.
+* ``fab_rst_n`` alone now sets ``HALT``, so a reset of the AHB side stops
+  quoting until software writes 0 again. ``rst_n`` alone does not change
+  ``HALT``. The reset table of the interface specification gives both.
+* Ports, pins, pin order, outline and the slices' places are those of
+  release 1.0, which the ECO's sign-off holds by its ``[frozen]`` check.
+  The netlist, Liberty, DEF, GDS and SPEF of the top are new, under
+  ``build/views/mqr_top_1v1/``. The port budgets and constraints are
+  unchanged.
+* Twelve flops were added to the scan chains, eight to the ``clk`` chains
+  and four to the ``fab_clk`` chain. The scan ports are unchanged.
+
 Hand-off files
 --------------
 

@@ -1163,6 +1163,21 @@ Implementation:
   limits, a ``[frozen]`` table against release 1.0's top, the two new
   crossings, and goals on the size of the change and on the halt bound.
 
+Size of the change. The RTL change adds 12 registers (HALT and its write
+flag, two two-flop synchronizers, the halt bit of the ingress register and
+its skid entry, ``message_halted``, the over-length FIFO's two halted bits
+and the dispatcher's word flag), but it also changes ``leg_accept``, which
+selects the ingress register's 128 multiplexers and feeds 26 clock-gate
+enables. The patch generator keeps a gate wherever moving at most three
+of its pins gives the new function, so those multiplexers stay and only
+their select moves. Its patch copies 320 cells, moves 316 pins and sweeps
+259 cells. A trial layout run in a scratch folder, before the release build,
+gave 652 cells added (the copies, the new flops, and hold and repair
+buffers), 85 resized, one moved and 1,886 nets rerouted, and the goals of
+the ECO's sign-off are set above those figures with room for the repair
+rounds: 800 cells added, 120 resized, 5 moved and 2,300 nets rerouted. The
+halt bound is a goal of three edges, the specification's.
+
 Open points
 -----------
 
