@@ -18,6 +18,7 @@ OWN_TOP_DEF ?= build/mqr_top/final.def
 OWN_SLICE_START_ODB ?= build/risk_slice/4_scan.odb
 OWN_SLICE_LEF ?= build/risk_slice/views/risk_slice.lef
 OWN_TOP_REPORT ?= build/signoff/mqr_top/report.json
+OWN_TOP_NAME ?= mqr_top
 OWN_SLICE_REPORT ?= build/signoff/risk_slice/report.json
 OWN_SDC ?= constraints/mqr_top.sdc
 OWN_RTL ?= $(SIM_RTL)
@@ -221,7 +222,7 @@ own-idle-power-ss: $(OWN_DIR)/workload.saif
 
 # IR DROP OF BOTH LEVELS
 own-ir-sum:
-	@python3 scripts/ir_sum.py --level mqr_top=$(OWN_TOP_REPORT) --level risk_slice=$(OWN_SLICE_REPORT)
+	@python3 scripts/ir_sum.py --level $(OWN_TOP_NAME)=$(OWN_TOP_REPORT) --level risk_slice=$(OWN_SLICE_REPORT)
 
 # BAD CASES
 # Each check is run once on a bad input and once on a missing one, and must
