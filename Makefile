@@ -62,7 +62,7 @@ signoff-eco:
 own-checks-eco: eco-rtl
 	$(MAKE) own-checks OWN_DIR=build/own_checks_eco OWN_TOP_NETLIST=$(ECO_BUILD)/final.v \
 	  OWN_TOP_SPEF=$(ECO_BUILD)/final.spef OWN_TOP_DEF=$(ECO_BUILD)/final.def \
-	  OWN_TOP_REPORT=build/signoff/mqr_top_eco/report.json OWN_RTL_PKG=$(ECO_SOURCE)/rtl/mqr_pkg.sv \
+	  OWN_TOP_REPORT=build/signoff/mqr_top_eco/report.json OWN_TOP_NAME=mqr_top_eco OWN_RTL_PKG=$(ECO_SOURCE)/rtl/mqr_pkg.sv \
 	  OWN_RTL="$(subst rtl/,$(ECO_SOURCE)/rtl/,$(SIM_RTL))" \
 	  OWN_BENCH="$(ECO_SOURCE)/model/mqr_ref_pkg.sv $(ECO_SOURCE)/tb/mqr_tb.sv"
 
