@@ -809,7 +809,7 @@ Open items
 ----------
 
 * The release runs (``signoff run --release``) of both levels are recorded
-  in *Release 1.0*.
+  in *Releases of pahang-mqr*, section Release 1.0.
 * The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
   routed run 1*, and antennas are not checked because the kit has no antenna
   rules.

@@ -1,5 +1,95 @@
-Release 1.0 of pahang-mqr
-=========================
+Releases of pahang-mqr
+======================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the trading halt (*Interface of pahang-mqr*, section
+Trading halt): CONTROL at 0x10004, whose ``HALT`` bit halts every leg
+taken from the fourth ``clk`` edge after the write, a power-up that is halted until bring-up
+writes 0, and a halt that a reset of the AHB side alone starts. The card's
+risk controls asked for the kill switch after release 1.0's layout had gone
+to chip integration, so the change is a functional ECO on release 1.0's
+routed top (*Plan of pahang-mqr*, section Release 1.1: trading halt). It
+also fixes a fault of release 1.0 that the halt makes easy to reach: with a
+frame held by ``mac_ready`` and 15 messages without survivors drained
+behind it, the drain came round to the held frame's entry and sent the
+frame a second time.
+
+Release 1.1 is defined by release 1.0's RTL, constraints and flow
+(unchanged in ``rtl/``, ``constraints/`` and ``flow/``) with the patches and
+ECO scripts in ``eco/`` at commit 1da7297, and ``signoff/mqr_top_eco.toml``.
+The slice is release 1.0's. The design review of the change, rows ECO-1 to
+ECO-5, is in the design review table.
+
+What changed:
+
+* RTL, as ``eco/rtl.patch``: the AHB slave's CONTROL register, two
+  synchronizers, the halt bit carried with each leg through the ingress
+  register, the dispatcher's leg decision, the packer's count at a
+  message's opening and its drain fix, and the status word of type 3. Twelve
+  registers were added.
+* The bench and reference model, as ``eco/tb.patch``: bring-up clears the
+  halt, and the runs cover the review's five faults and the halt bound.
+* The top's layout, by ``make eco``: 623 cells added, 260 swept, 77
+  resized and one moved, 1,850 nets rerouted (*mqr_top_eco, ECO runs and
+  sign-off run 1*). Ports, pins, outline and every other start cell's place
+  and clock are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``risk_slice``
+     - release 1.0's layout, unchanged; its release run (Release 1.0 below)
+     - SIGNOFF PASS with the release bars, 29 checks passed
+   * - ``mqr_top_eco`` (release 1.1's top)
+     - *mqr_top_eco, sign-off run 1*, whole run, figures recorded
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` and ``levels`` among them
+   * - ``mqr_top_eco``
+     - the same layout with ``signoff run --release``
+     - RELEASE_VERDICT
+   * - release 1.1's top
+     - *Own checks, run 5*
+     - every own check passes
+
+Main figures of release 1.1, from those runs: setup slack +12.0 ps at SS
+(release 1.0: +29.8 ps) and hold slack +12.9 ps at FF (+8.8 ps), no
+negative slack in flat timing at any slice copy, skew 33.2 ps at SS and
+36.5 ps at FF, 0.893 legs a cycle, decision and header latency 11 and 13
+cycles, halt bound 2 edges (at most 3), halted legs accepted at 0.667 a
+cycle, idle power 3.78% of the workload's at TT (1.672 mW; the rise from
+3.51% comes mostly from a longer workload run, *Own checks, run 5*), static
+IR drop 1.580% over both levels, SLVT 2.88% of the top's cells, 15,769
+cells at synthesis and 23,705 placed at the top, 84,915 over all levels.
+The die is release 1.0's, 140,093.9 um2.
+
+The DRC deck checks a drawn fifth of each die's 10 um windows in a run.
+Two further draws at each level, on the slice and on release 1.1's top,
+passed as well (*DRC draws, run 1*), so about a third of each die has been
+checked.
+
+Open in release 1.1:
+
+* The three surviving mutants of the top are release 1.0's (18, 23 and
+  93); none lies in the new logic. Slice mutant 23 survives, and the write
+  window was proved unable to overflow under it (*Write-window proof, run
+  1*).
+* ``make signoff`` has not yet run as one command from a clean checkout
+  since the ECO joined it. Release 1.1's layout was built by ``make eco`` in
+  the working build, from release 1.0's databases built earlier by the same
+  scripts.
+* The DRC deck has checked about a third of each die's windows.
+* SRAM timing and power rest on the kit's typical-only SRAM model.
+
+``make views`` writes release 1.1's hand-off views under
+``build/views/mqr_top_1v1/``, beside release 1.0's (*Integration notes of
+pahang-mqr*, section Release 1.1).
+
+Release 1.0
+-----------
 
 Release 1.0 is the design at commit 7025a70: the RTL frozen at fa2bbe0 with
 the clock gates of commit c349cd1, the constraints of both levels with the
@@ -11,11 +101,12 @@ before either release run of the top was made. The slice is the same at
 both commits. The commits after 7025a70 change records, documents, the
 pending list, a make variable for the sign-off flags, the bench (one more
 phase of the ``same_key`` run) and a bounded model of the write window, not
-the design or its flow (After the release). This page says what the release
-holds, how each level was judged, what is open and how to rebuild it.
+the design or its flow (After the release). This section says what the
+release holds, how each level was judged, what is open and how to rebuild
+it.
 
 Contents
---------
+~~~~~~~~
 
 * ``mqr_top``, 473.418 x 295.920 um, with four copies of the hardened
   partition ``risk_slice`` (94.770 x 214.650 um) and 26 SRAMs, for a main
@@ -33,7 +124,7 @@ Contents
   pahang-mqr*), the design review table and the integration notes.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +159,7 @@ both levels, 84,863 cells at synthesis and 104,990 as placed over all
 levels. The README's table gives every target with its figure and run.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Each level's layout was judged once more with the release bars, which also
 hold every main figure against the record that its deciding run wrote::
@@ -87,7 +178,7 @@ hold every main figure against the record that its deciding run wrote::
 The slice's run took 38 minutes, the top's 102 minutes, both on four threads.
 
 Open
-----
+~~~~
 
 * Slice mutant 23 survives the bench. The write window was proved unable
   to overflow under it, as in the released design, so it only moves the
@@ -97,7 +188,7 @@ Open
 * SRAM timing and power rest on the kit's typical-only SRAM model.
 
 After the release
------------------
+~~~~~~~~~~~~~~~~~
 
 * ``make signoff SIGNOFF_FLAGS=--release`` ran as one command from a clean
   checkout of commit dd7e1b0, whose design and flow are those of 7025a70,
@@ -118,16 +209,17 @@ After the release
   slice mutant 23. The design is unchanged (*Write-window proof, run 1*).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with ``build/`` empty or a link to an empty folder::
 
-   make signoff      # the slice from RTL to GDS, its sign-off, the top, its
-                     # sign-off, then the own checks
+   make top-gds signoff-top   # release 1.0's top again: its flow and sign-off
    make views        # the hand-off views of both levels
    make views-check
 
-``make signoff SIGNOFF_FLAGS=--release`` gives both sign-off runs the
+Since release 1.1, ``make signoff`` builds release 1.0's top as the ECO's
+start and signs off release 1.1's top (Release 1.1 above); release 1.0's
+top is signed off again by ``make top-gds signoff-top``. ``SIGNOFF_FLAGS=--release`` gives the sign-off runs the
 release bars. The flow runs on four threads and repeats exactly at that
 count. On the machine that made this release the two levels' flows took
 about 2 and 4 minutes, the slice's sign-off about 40 minutes and the top's

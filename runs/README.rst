@@ -161,7 +161,7 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - not applicable
-   * - ``mqr_top`` release run (*Release 1.0*)
+   * - ``mqr_top`` release run (*Releases of pahang-mqr*, section Release 1.0)
      - the layout of sign-off run 5 with the release bars, SIGNOFF PASS, record 24 of 24
      - +29.8 (sign-off)
      - 0
@@ -192,4 +192,44 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - not applicable
+     - unchanged
+   * - :doc:`mqr_top_eco-signoff-1` ECO run 1 (whole cones)
+     - release 1.1's top routed by the ECO; sign-off setup -1.2 ps and clock slew 129 ps (partial runs)
+     - -1.2 (sign-off)
+     - -0.0012 ns
+     - +38.3 at SS, +12.8 at FF (sign-off)
+     - not applicable
+     - 0
+     - 1,045 cells added, 737 swept
+   * - :doc:`mqr_top_eco-signoff-1` ECO run 2 (pins moved, scratch folder)
+     - routed; logic checks and timing pass, clock slew 129 ps
+     - +8.2 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - not applicable
+     - 0
+     - 652 cells added, 260 swept
+   * - :doc:`mqr_top_eco-signoff-1` (release 1.1)
+     - ECO run 3 routed; SIGNOFF PASS, 30 checks, frozen against release 1.0, figures recorded
+     - +12.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - not applicable
+     - 0, drc passed
+     - 3,723 um2 of cells; 623 added, 260 swept
+   * - :doc:`own-checks-5`
+     - every own check on release 1.1's top passes; idle 3.78%, broken down against release 1.0
+     - no negative flat slack
+     - 0
+     - boundary hold >= 56.8 at FF
+     - not applicable
+     - not applicable
+     - unchanged
+   * - :doc:`drc-draws-1`
+     - two more DRC draws at each level (slice and release 1.1's top), all pass
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
      - unchanged

@@ -2,7 +2,7 @@ Whole sign-off from a clean checkout, run 1
 ===========================================
 
 The repository's whole sign-off as one command, from a clean checkout of
-commit dd7e1b0 (the design and flow of *Release 1.0*, commit 7025a70; the
+commit dd7e1b0 (the design and flow of *Releases of pahang-mqr*, section Release 1.0, commit 7025a70; the
 later commits change records and documents only) into an empty build
 folder, with the release bars on both sign-off runs::
 

@@ -127,4 +127,4 @@ the GDS of both levels identical.
 The same layout then passed the release run (``signoff run
 signoff/mqr_top.toml -j 4 --release``): SIGNOFF PASS with 30 checks, the
 record among them with 24 of 24 figures within the record of this run, in
-102 minutes (*Release 1.0*).
+102 minutes (*Releases of pahang-mqr*, section Release 1.0).
