@@ -36,8 +36,12 @@ and their views are unchanged. For integration:
 * Ports, pins, pin order, outline and the slices' places are those of
   release 1.0, which the ECO's sign-off holds by its ``[frozen]`` check.
   The netlist, Liberty, DEF, GDS and SPEF of the top are new, under
-  ``build/views/mqr_top_1v1/``. The port budgets and constraints are
-  unchanged.
+  ``build/views/mqr_top_1v1/``, and its LEF abstract is byte for byte
+  release 1.0's. ``make views`` and ``make views-check`` passed on both
+  releases' views. The source constraints and port budgets are unchanged;
+  the written constraints of each mode name another register as the
+  reference pin of the AHB ports' budgets, since the register nearest the
+  mean clock arrival changed.
 * Twelve flops were added to the scan chains, eight to the ``clk`` chains
   and four to the ``fab_clk`` chain. The scan ports are unchanged.
 
