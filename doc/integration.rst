@@ -39,9 +39,9 @@ and their views are unchanged. For integration:
   ``build/views/mqr_top_1v1/``, and its LEF abstract is byte for byte
   release 1.0's. ``make views`` and ``make views-check`` passed on both
   releases' views. The source constraints and port budgets are unchanged;
-  the written constraints of each mode name another register as the
-  reference pin of the AHB ports' budgets, since the register nearest the
-  mean clock arrival changed.
+  the written constraints of each mode differ from release 1.0's only in
+  the reference pins of the port budgets, since the register nearest each
+  clock's mean arrival is another one in the changed tree.
 * Twelve flops were added to the scan chains, eight to the ``clk`` chains
   and four to the ``fab_clk`` chain. The scan ports are unchanged.
 
