@@ -50,7 +50,7 @@ What changed:
      - SIGNOFF PASS, 30 checks passed, ``frozen`` and ``levels`` among them
    * - ``mqr_top_eco``
      - the same layout with ``signoff run --release``
-     - RELEASE_VERDICT
+     - SIGNOFF PASS with the release bars, 31 checks passed, record 26 of 26
    * - release 1.1's top
      - *Own checks, run 5*
      - every own check passes
@@ -65,6 +65,18 @@ cycle, idle power 3.78% of the workload's at TT (1.672 mW; the rise from
 IR drop 1.580% over both levels, SLVT 2.88% of the top's cells, 15,769
 cells at synthesis and 23,705 placed at the top, 84,915 over all levels.
 The die is release 1.0's, 140,093.9 um2.
+
+The release run of release 1.1's top took 57 minutes on eleven threads::
+
+   signoff run signoff/mqr_top_eco.toml -j 11 --release --out build/signoff/mqr_top_eco-release
+
+   PASS  drc          3 of 3 items passed, 3356 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS mqr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The slice was not run again with the release bars: its layout, RTL and
+configuration are release 1.0's, whose release run stands.
 
 The DRC deck checks a drawn fifth of each die's 10 um windows in a run.
 Two further draws at each level, on the slice and on release 1.1's top,

@@ -233,3 +233,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 on every draw
      - unchanged
+   * - ``mqr_top_eco`` release run (*Releases of pahang-mqr*, section Release 1.1)
+     - the layout of sign-off run 1 with the release bars, SIGNOFF PASS, 31 checks, record 26 of 26
+     - +12.0 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - as sign-off run 1
+     - 0, drc passed
+     - 3,723 um2 of cells

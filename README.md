@@ -60,8 +60,9 @@ Open:
 
 - `make signoff` has not yet run as one command from a clean checkout since
   the ECO joined it; release 1.1 was built by `make eco` in the working
-  build on release 1.0's databases. The release run of release 1.1's top is
-  recorded in `doc/release.rst`.
+  build on release 1.0's databases. Release 1.1's top also has SIGNOFF PASS
+  with the release bars, every main figure within its record
+  (`doc/release.rst`).
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows
   (288 of 1,440 at the top, 44 of 220 in the slice). Three draws at each
   level passed, which together cover about a third of each die
