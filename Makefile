@@ -55,7 +55,9 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/mqr_top.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mqr_top
 
-signoff-eco:
+# The ECO variant's design names the patched RTL and bench, so they are
+# made first.
+signoff-eco: eco-rtl
 	$(SIGNOFF) run signoff/mqr_top_eco.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/mqr_top_eco
 
 # The own checks on release 1.1's top, with its RTL, bench and sign-off report.
