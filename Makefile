@@ -14,7 +14,7 @@ include tools/eco.mk
 include tools/views.mk
 include mk/model.mk
 
-.PHONY: ci ci-signoff signoff signoff-slice signoff-top signoff-eco own-checks-eco eco-frozen-except clean
+.PHONY: ci ci-signoff signoff signoff-slice signoff-top signoff-eco own-checks-eco eco-frozen-except clean drc-windows
 
 # CONTINUOUS INTEGRATION
 # Lock, design rules and the testbench through sign-off on the design that
@@ -74,6 +74,16 @@ eco-frozen-except: $(ECO_BUILD)/final.def
 
 clean:
 	rm -rf build/*
+
+# DRC WINDOWS
+# Which of the die's 10 um windows sign-off's drc draws checked, placed from
+# the clipped layouts that each run leaves, and how many of the windows that
+# hold logic they reached. DRC_RUNS names the runs' folders, DRC_GDS the
+# layout they were drawn from.
+DRC_RUNS ?= build/signoff/mqr_top_eco
+DRC_GDS ?= $(ECO_BUILD)/final.gds
+drc-windows:
+	python3 scripts/drc_windows.py --gds $(DRC_GDS) $(DRC_RUNS)
 
 # ECO PICTURE
 # Release 1.1's top with the cells that the ECO added marked in red.
