@@ -96,8 +96,8 @@ database.
 
 ``<level>`` is ``risk_slice`` or ``mqr_top``. ``make signoff`` builds both
 levels from the sources before it signs them off, and ``make signoff-slice``
-and ``make signoff-top`` sign off the layouts that are already built. We commit
-nothing under ``build/``. Layouts, GDS, SPEF, netlists, abstracts, timing
+and ``make signoff-top`` sign off the layouts that are already built. Nothing under
+``build/`` is committed. Layouts, GDS, SPEF, netlists, abstracts, timing
 models, logs and reports are rebuilt by make from the sources, constraints,
 flow scripts and sign-off configurations in the repository.
 
@@ -174,7 +174,7 @@ widens to 0.624 or 0.672 um at ten places.
    ``scan_in``, in, 4:0, M5, 73.260, 73.836, 0.144
    ``scan_out``, out, 4:0, M5, 73.980, 74.556, 0.144
 
-One order serves all four copies. We place every copy R0 on the south core
+One order serves all four copies. Every copy is placed R0 on the south core
 edge at the same height, with its pin row facing the band to the
 north, so each copy presents the same pins in the same order at the same
 offsets. The copies stand at x = 2.160, 107.136, 212.112 and 317.088 um, all on

@@ -193,7 +193,7 @@ cycles.
 * A burst of writers into one slice passes at 0.6 a cycle with 3 entries, 0.8
   with 4, and one a cycle with 5. A sixth entry covers one delayed write-back.
 * An entry holds a key and the records that its request writes (about 315
-  bits), a key compare and its share of the forward mux. We estimated about
+  bits), a key compare and its share of the forward mux. The estimate was about
   1,000 cells an entry before the first synthesis.
 
 The first synthesis of the slice, before scan insertion and repair, was run at
@@ -212,7 +212,7 @@ three settings.
      - 17,763
 
 An entry costs 1,200 to 2,000 cells, more than estimated, and the allowed range
-spans 4,400 cells, a quarter of a slice. We set ``WRITE_WINDOW`` to 6, the
+spans 4,400 cells, a quarter of a slice. ``WRITE_WINDOW`` is set to 6, the
 setting nearest the requirements' estimate of 22,000 cells a slice, which also
 gives the window its entry for a delayed write-back. The flow's synthesis at 6
 gives 17,312 cells, of which 4,985 are registers (run ``risk_slice-place-2``).
@@ -241,7 +241,7 @@ a slice (``STATUS_SLOTS``), 24 in all.
 A slot is held for 11 cycles even when no word follows (edge 1 to the dispatch
 registered at edge 12). With uniform keys a slice gets 0.21 legs a cycle at the
 required rate and holds 2.3 slots on average, and the link stalls whenever the
-next leg's slice has all its slots held. We estimated the effect with a short
+next leg's slice has all its slots held. The effect was estimated with a short
 calculation of the dispatcher alone (uniform keys, a leg offered on each cycle,
 the link stalled while the next leg's slice has no free slot, slots held 11
 cycles, credits as above).
@@ -262,8 +262,8 @@ cycles, credits as above).
      - 0.55
      - 0.98
 
-Four slots would have put the sustained rate of 0.85 at risk, so we raised
-``STATUS_SLOTS`` to 6 ahead of the workload run. That run (Verilator, seed 1)
+Four slots would have put the sustained rate of 0.85 at risk, so
+``STATUS_SLOTS`` was raised to 6 ahead of the workload run. That run (Verilator, seed 1)
 measured 0.893 legs a cycle, and seeds 1 to 6 gave 0.876 to 0.895. The
 measured rate lies below the estimate, which modelled the dispatcher alone.
 
@@ -491,7 +491,7 @@ Insertion delay and skew
 ------------------------
 
 The slice is built with a clock tree of its own, whose insertion delay from the
-``clk`` pin to its registers we call *L*\ :sub:`s`. The top's tree delivers each
+``clk`` pin to its registers is called *L*\ :sub:`s`. The top's tree delivers each
 slice's clock pin early by *L*\ :sub:`s`, so that the slice registers see the
 same mean arrival *A* as the top's registers. The path from the top's root to a
 slice clock pin (trunk, root gate and buffers) must therefore take
@@ -520,8 +520,8 @@ measures it.
      - 218.3
      - 124.8
 
-The skew limit of 100 ps holds across both levels and is checked flat. We
-allocate 40 ps to the slice's tree, 40 ps to the top's tree and 20 ps to the
+The skew limit of 100 ps holds across both levels and is checked flat. The budget
+gives 40 ps to the slice's tree, 40 ps to the top's tree and 20 ps to the
 error in matching *L*\ :sub:`s` at the four pins. The slice's tree measured
 24.2 ps in the same run. After routing, the slice pins of *mqr_top, sign-off
 run 3* land -0.1 to +8.3 ps from the top's mean at SS and +5.6 to +15.1 ps
@@ -576,10 +576,10 @@ Slice
 
 The requirements fix the slice's starting utilization at 52%, counting standard
 cells, taps and SRAMs over the core. SRAM sizes are those of the kit's LEF
-(``$FLOW_HOME/platforms/asap7/lef/``). Before the first synthesis we sized the
-slice from estimated cell areas. A scan flop is 1.35 x 0.27 um (0.36 um2), and
+(``$FLOW_HOME/platforms/asap7/lef/``). Before the first synthesis the
+slice was sized from estimated cell areas. A scan flop is 1.35 x 0.27 um (0.36 um2), and
 the common gates at x1 drive are 0.22 to 0.49 um wide (0.06 to 0.13 um2). With
-about one cell in five a flop, we took 0.15 um2 a cell.
+about one cell in five a flop, the estimate took 0.15 um2 a cell.
 
 .. list-table::
    :header-rows: 1

@@ -61,12 +61,14 @@ release 1.1's, the layout of *mqr_top_eco, sign-off run 1*.
      - 144,575
      - 85 min
 
-Which windows a draw took is not printed. We estimated it from the clipped
-layout that the check writes for each window (``drc/windowN.gds``), taking
-the centre of the small shapes' extents as the window's place. The estimate
+Which windows a draw took is not printed. It was estimated from the
+clipped layout that the check writes for each window (``drc/windowN.gds``),
+taking the centre of the small shapes' extents as the window's place. The estimate
 is rough (it puts some of the 288 windows of a draw on the same 10 um cell),
 and by it the three draws cover about 68 of the slice's 220 windows and
 about 480 of the top's 1,440, a third of each die, with about half of each
 draw shared with another. Two thirds of each die have still not been
 checked by the deck, so the DRC verdicts of both releases rest on a drawn
 third of the die.
+
+*DRC draws, run 2* places every window exactly and replaces this estimate.

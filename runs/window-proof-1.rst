@@ -42,7 +42,7 @@ the full slice under these rules:
 Mutant 23 is applied to the RTL as ``c1_reserve`` without ``c1_kind.fill``.
 Sign-off's mutant list gives it on the netlist as ``u_check.c1_kind[1]`` stuck
 at 0 in ``c1_kind.leg | c1_kind.fill``, in the logic of ``u_check.c1_reserve``.
-We matched the two by reading, not by an equivalence check.
+The two were matched by reading, not by an equivalence check.
 
 Properties
 ----------
