@@ -241,3 +241,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - as sign-off run 1
      - 0, drc passed
      - 3,723 um2 of cells
+   * - :doc:`drc-draws-2`
+     - two more DRC draws at each level, all pass; every window of the ten draws placed: 86 of the slice's 220 windows (74 of 95 with logic) and 772 of the top's 1,440 (379 of 592 with logic) checked
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
+     - unchanged
