@@ -814,9 +814,10 @@ Open items
 
 * The release runs (``signoff run --release``) of both levels are recorded
   in *Releases of pahang-mqr*, section Release 1.0.
-* The sign-off DRC deck ran on 44 of the slice's 220 windows in *risk_slice,
-  routed run 1*, and antennas are not checked because the kit has no antenna
-  rules.
+* The sign-off DRC deck runs on a drawn fifth of a die's 10 um windows. Five
+  draws at each level passed, and together checked 86 of the slice's 220
+  windows and 772 of the top's 1,440 (*DRC draws, run 2*). Antennas are not
+  checked because the kit has no antenna rules.
 * Under contention at one slice's status slots the header latency reaches 15
   cycles in one simulator and 18 in the other. The limit of 15 holds without
   contention, as the specification defines it (*Plan of pahang-mqr*, section

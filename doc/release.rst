@@ -79,9 +79,10 @@ The slice was not run again with the release bars: its layout, RTL and
 configuration are release 1.0's, whose release run stands.
 
 The DRC deck checks a drawn fifth of each die's 10 um windows in a run.
-Two further draws at each level, on the slice and on release 1.1's top,
-passed as well (*DRC draws, run 1*), so about a third of each die has been
-checked.
+Four further draws at each level, on the slice and on release 1.1's top,
+passed as well (*DRC draws, run 1* and *run 2*). Placed on the die, the
+five draws of each level checked 86 of the slice's 220 windows (74 of its
+95 windows with logic) and 772 of the top's 1,440 (379 of 592 with logic).
 
 Open in release 1.1:
 
@@ -93,7 +94,9 @@ Open in release 1.1:
   since the ECO joined it. Release 1.1's layout was built by ``make eco`` in
   the working build, from release 1.0's databases built earlier by the same
   scripts.
-* The DRC deck has checked about a third of each die's windows.
+* The DRC deck has not checked 134 of the slice's 220 windows (21 of them
+  with logic) nor 668 of the top's 1,440 (213 with logic); the draws favour
+  windows with logic, and each further draw adds fewer new windows.
 * SRAM timing and power rest on the kit's typical-only SRAM model.
 
 ``make views`` writes release 1.1's hand-off views under

@@ -53,7 +53,7 @@ commit 75430cf, the top's from the ECO's layout at commit 1da7297.
 | Cells, placed | | slice 20,412, top 23,705 | risk_slice-signoff-6; mqr_top_eco-signoff-1 |
 | Size of the ECO | goals 800 added, 120 resized, 5 moved, 2,300 nets | 623 added, 77 resized, 1 moved, 1,850 nets rerouted, 260 swept | mqr_top_eco-signoff-1 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 93.3% / 85%, top 93.3% / 95% | bench-window-1; mqr_top_eco-signoff-1 |
-| DRC | no violation | 0 at both levels on three draws of windows each | drc-draws-1 |
+| DRC | no violation | 0 at both levels on five draws of windows each | drc-draws-1; drc-draws-2 |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
 Open:
@@ -64,9 +64,10 @@ Open:
   with the release bars, every main figure within its record
   (`doc/release.rst`).
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows
-  (288 of 1,440 at the top, 44 of 220 in the slice). Three draws at each
-  level passed, which together cover about a third of each die
-  (drc-draws-1).
+  (288 of 1,440 at the top, 44 of 220 in the slice). Five draws at each
+  level passed; together they checked 772 of the top's 1,440 windows (379
+  of its 592 windows with logic) and 86 of the slice's 220 (74 of 95 with
+  logic), and each further draw adds fewer new windows (drc-draws-2).
 - Slice mutant 23 survives the bench. It lets a request in a cycle early
   while a fill sits in check 1 and the write window is full. Unbounded
   proofs (`make model-window-proof`) show that the window cannot overflow
