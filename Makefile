@@ -28,8 +28,12 @@ ci: tools-present
 	$(MAKE) top-early
 	@echo "ci: every check passed"
 
+# Eight jobs: the bench's compile and the mutants' runs take most of CI's
+# time, and eight of the machine's fifteen threads keep it near its aim of
+# 20 minutes.
+CI_JOBS := 8
 ci-signoff:
-	$(SIGNOFF) run signoff/mqr_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/mqr_top_eco.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # SIGN-OFF
 # Every level from its sources to GDS: the slice, release 1.0's top as the
