@@ -45,14 +45,23 @@ What changed:
    * - ``risk_slice``
      - release 1.0's layout, unchanged; its release run (Release 1.0 below)
      - SIGNOFF PASS with the release bars, 29 checks passed
+   * - ``risk_slice``
+     - the same layout built again by ``make signoff`` from a clean
+       checkout, with ``--release`` (*Whole sign-off from a clean checkout,
+       run 2*)
+     - SIGNOFF PASS with the release bars, 29 checks passed, record 23 of 23
    * - ``mqr_top_eco`` (release 1.1's top)
      - *mqr_top_eco, sign-off run 1*, whole run, figures recorded
      - SIGNOFF PASS, 30 checks passed, ``frozen`` and ``levels`` among them
    * - ``mqr_top_eco``
      - the same layout with ``signoff run --release``
      - SIGNOFF PASS with the release bars, 31 checks passed, record 26 of 26
+   * - ``mqr_top_eco``
+     - built again by ``make signoff`` from a clean checkout, with
+       ``--release`` (*Whole sign-off from a clean checkout, run 2*)
+     - SIGNOFF PASS with the release bars, 31 checks passed, record 26 of 26
    * - release 1.1's top
-     - *Own checks, run 5*
+     - *Own checks, run 5*, and again in the clean run
      - every own check passes
 
 Main figures of release 1.1, from those runs: setup slack +12.0 ps at SS
@@ -75,8 +84,17 @@ The release run of release 1.1's top took 57 minutes on eleven threads::
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS mqr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-The slice was not run again with the release bars: its layout, RTL and
-configuration are release 1.0's, whose release run stands.
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+ba811ec into an empty folder built every level, gave both verdicts above
+with the release bars, and passed every own check on release 1.1's top
+(*Whole sign-off from a clean checkout, run 2*). The release 1.0 top that
+it built as the ECO's start equals the released one: its synthesized
+netlist, DEF, routed netlist and SPEF byte for byte, its GDS by klayout's
+layout comparison (the files differ in the header's date). Release 1.1's
+top, the slice and its views came out equal in the same way. The first
+attempt, from commit a0f51f4, stopped in the ECO variant's sign-off:
+``signoff-eco`` did not name the patched bench as a prerequisite, and the
+working build had it from earlier runs. Commit ba811ec added it.
 
 The DRC deck checks a drawn fifth of each die's 10 um windows in a run.
 Four further draws at each level, on the slice and on release 1.1's top,
@@ -90,10 +108,6 @@ Open in release 1.1:
   93); none lies in the new logic. Slice mutant 23 survives, and the write
   window was proved unable to overflow under it (*Write-window proof, run
   1*).
-* ``make signoff`` has not yet run as one command from a clean checkout
-  since the ECO joined it. Release 1.1's layout was built by ``make eco`` in
-  the working build, from release 1.0's databases built earlier by the same
-  scripts.
 * The DRC deck has not checked 134 of the slice's 220 windows (21 of them
   with logic) nor 668 of the top's 1,440 (213 with logic); the draws favour
   windows with logic, and each further draw adds fewer new windows.
@@ -240,6 +254,8 @@ count. On the machine that made this release the two levels' flows took
 about 2 and 4 minutes, the slice's sign-off about 40 minutes and the top's
 95 to 113. The top's synthesis names the slice's views as prerequisites, so
 any single target (``make top-gds``, ``make views``, ``make signoff``) builds
-both levels in order in one command from an empty folder. Until commit
+both levels in order in one command from an empty folder; ``make signoff``
+did so from a clean checkout of commit ba811ec (*Whole sign-off from a clean
+checkout, run 2*). Until commit
 7c55f53 it found the views by a pattern when make started, and a single
 command from an empty folder synthesized the top without them.

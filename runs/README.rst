@@ -249,3 +249,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 on every draw
      - unchanged
+   * - :doc:`make-signoff-2`
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ba811ec into an empty build: slice and release 1.1's top SIGNOFF PASS with the release bars, own checks on release 1.1 all pass, release 1.0's top rebuilt equal to the released one (first attempt stopped on a missing make prerequisite)
+     - +70.9 / +12.0 (sign-off)
+     - 0
+     - +11.5 / +12.9 (sign-off)
+     - as the runs above
+     - 0, drc passed
+     - 3,531 / 3,723 um2 of cells

@@ -58,11 +58,6 @@ commit 75430cf, the top's from the ECO's layout at commit 1da7297.
 
 Open:
 
-- `make signoff` has not yet run as one command from a clean checkout since
-  the ECO joined it; release 1.1 was built by `make eco` in the working
-  build on release 1.0's databases. Release 1.1's top also has SIGNOFF PASS
-  with the release bars, every main figure within its record
-  (`doc/release.rst`).
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows
   (288 of 1,440 at the top, 44 of 220 in the slice). Five draws at each
   level passed; together they checked 772 of the top's 1,440 windows (379
@@ -77,6 +72,13 @@ Open:
   slice mutants 30 and 90 and top mutant 93 are argued equivalent in their
   run records.
 - SRAM timing and power rest on the kit's typical-only SRAM model.
+
+A whole `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit ba811ec into an empty folder gave SIGNOFF PASS with the release bars
+for `risk_slice` and release 1.1's top, every own check passing on release
+1.1's top, and rebuilt release 1.0's top equal to the released one
+(make-signoff-2). Its first attempt, from commit a0f51f4, stopped in the
+ECO variant's sign-off on a missing make prerequisite, fixed in ba811ec.
 
 Release 1.0 (commit 7025a70) is signed off at both levels with the release
 bars, and a whole `make signoff SIGNOFF_FLAGS=--release` from a clean
@@ -121,7 +123,14 @@ The test command, which CI runs:
 It patches the RTL and bench for release 1.1, checks the locked limits, the
 design rules and every testbench run through sign-off on release 1.1, builds the slice through placement with its equivalence proof,
 layout check and early sign-off, and synthesizes the top for its early
-sign-off.
+sign-off. The requirements aim CI at 20 minutes. At commit e593b55, with
+the sign-off step on eight jobs, `.ci/run` from a clean clone took 25
+minutes on this machine beside a sign-off run on four threads, 20.4 of
+them in the sign-off step. Most of that is one chain: the mutation of the
+netlist (7 minutes, beside the bench's own compile), the compile of the
+mutated bench (8.5 minutes, on the four threads that the sign-off command
+gives a compile) and the mutant runs (4 minutes). At four jobs, beside
+heavier load, it took 33 minutes.
 
 `make signoff` builds the slice, release 1.0's top and release 1.1's top by
 the ECO (`make eco`), and runs the sign-off of the slice and of release
