@@ -123,10 +123,11 @@ The test command, which CI runs:
 It patches the RTL and bench for release 1.1, checks the locked limits, the
 design rules and every testbench run through sign-off on release 1.1, builds the slice through placement with its equivalence proof,
 layout check and early sign-off, and synthesizes the top for its early
-sign-off. The requirements aim CI at 20 minutes. At commit e593b55, with
-the sign-off step on eight jobs, `.ci/run` from a clean clone took 25
-minutes on this machine beside a sign-off run on four threads, 20.4 of
-them in the sign-off step. Most of that is one chain: the mutation of the
+sign-off. The requirements aim CI at 20 minutes; it misses that by about
+five. With the sign-off step on eight jobs, `.ci/run` from a clean clone
+took 25 minutes on this machine at commit e593b55 beside a sign-off run on
+four threads (20.4 of them in the sign-off step), and 25 minutes with
+nothing beside it at commit 0852770 (20.7 in the sign-off step). Most of that is one chain: the mutation of the
 netlist (7 minutes, beside the bench's own compile), the compile of the
 mutated bench (8.5 minutes, on the four threads that the sign-off command
 gives a compile) and the mutant runs (4 minutes). At four jobs, beside
