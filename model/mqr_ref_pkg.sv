@@ -43,9 +43,16 @@ package mqr_ref_pkg;
   localparam bit [1:0] WORD_REJECT = 2'd0;
   localparam bit [1:0] WORD_OVERFILL = 2'd1;
   localparam bit [1:0] WORD_OVER_LENGTH = 2'd2;
+  localparam bit [1:0] WORD_HALTED = 2'd3;
 
   localparam int MAX_LEGS = 256;
   localparam bit [16:0] STATUS_ADDR = 17'h10000;
+  localparam bit [16:0] CONTROL_ADDR = 17'h10004;
+
+  // judgement by the halt copy
+  localparam int HALT_NO = 0;
+  localparam int HALT_YES = 1;
+  localparam int HALT_UNSURE = 2;
 
   localparam int LINK_LEG = 0;
   localparam int LINK_FILL = 1;
@@ -192,6 +199,25 @@ package mqr_ref_pkg;
                $realtime, what, expected, seen);
   endfunction
 
+  typedef class mqr_event;
+
+  // ONE CHANGE OF THE MAIN COPY OF HALT
+  // The legs accepted in the change's window are judged by the old value up to a switch
+  // point and by the new one after it; low and high bound the count judged by the old value.
+  class mqr_window;
+    bit old_value;
+    bit new_value;
+    bit free;           // a second change came before the first settled: each leg either way
+    bit broken;
+    mqr_event legs[$];
+    int low;
+    int high;
+
+    function string describe();
+      return $sformatf("change of HALT from %0d to %0d%s", old_value, new_value, choose(free, " (two changes)", ""));
+    endfunction
+  endclass
+
   // REQUESTS TO ONE INSTRUMENT
   class mqr_event;
     int uid;
@@ -213,6 +239,14 @@ package mqr_ref_pkg;
     int survive_seen = -1;
     bit timed;
     int extra = -1;     // cycles over the lone leg's decision latency, -1 unchecked
+    int halted;         // -1 not yet known, 0 sent to its slice, 1 halted
+    int copy;           // main copy of HALT as the leg was taken, -1 inside a window and not yet known
+    mqr_event previous; // legs of the same message, over-length ones included
+    mqr_event following;
+    bit tracked;        // handed to its key's orders
+    mqr_window window;
+    int window_place;
+    int halt_edge = -1; // clk edges after the data-phase edge of a halt write, 1 to 8, else -1
 
     // fill
     bit side;
@@ -347,6 +381,16 @@ package mqr_ref_pkg;
       h.step(e.link);
       case (e.link)
         LINK_LEG: begin
+          if (e.effect < 0) h.chosen[e.uid] = choice;
+          if (e.effect == 0 || (e.effect < 0 && !choice)) begin
+            if (e.survive_seen == 1) begin
+              h.dead = 1;
+              h.why = $sformatf("%s halted", e.describe());
+            end else if (e.survive_seen < 0) begin
+              h.survive[e.uid] = 0;
+            end
+            return;
+          end
           decision = leg_decide(h.rec, e.bid_price, e.ask_price, e.bid_size, e.ask_size, reason);
           if (decision == ACCEPT) h.rec = leg_write(h.rec, e.bid_price, e.ask_price, e.bid_size, e.ask_size);
           if (decision == REJECT) emit(h, status_word(WORD_REJECT, reason, 0, key, e.seq_number, e.index[7:0], 0));
@@ -602,6 +646,22 @@ package mqr_ref_pkg;
       settle(hyps, "record read", $sformatf("%s reads %h", e.describe(), rdata));
     endfunction
 
+    // halt judgement seen
+    function void observe_halt(mqr_event e, bit sent);
+      e.effect = sent;
+      if (broken) return;
+      foreach (hyps[i]) begin
+        if (hyps[i].chosen.exists(e.uid)) begin
+          if (hyps[i].chosen[e.uid] != sent) begin
+            hyps[i].dead = 1;
+            hyps[i].why = $sformatf("%s %s", e.describe(), choose(sent, "halted", "sent to its slice"));
+          end
+          hyps[i].chosen.delete(e.uid);
+        end
+      end
+      settle(hyps, "halt judgement", $sformatf("%s %s", e.describe(), choose(sent, "sent to its slice", "halted")));
+    endfunction
+
     // Every request has left its slice and every output is out.
     function void drain(real t);
       mqr_hyp none[$];
@@ -624,12 +684,30 @@ package mqr_ref_pkg;
     endfunction
   endclass
 
+  // A WORD OF THE OVER-LENGTH AND HALTED PATH
+  // A leg that may be halted gives its halted word, or its over-length word, or none.
+  class mqr_side;
+    mqr_event leg;
+    bit [63:0] halted_word;
+    bit [63:0] sent_word;
+    bit has_sent_word;
+
+    function string expected();
+      case (leg.halted)
+        1: return $sformatf("%h", halted_word);
+        0: return $sformatf("%h", sent_word);
+        default: return has_sent_word ? $sformatf("%h or %h", halted_word, sent_word) : $sformatf("%h or none", halted_word);
+      endcase
+    endfunction
+  endclass
+
   // MESSAGES AT INGRESS
   class mqr_message;
     int uid;
     bit [7:0] seq_number;
     int legs_total;
     mqr_event legs[$];
+    mqr_event latest;
     bit closed;
     longint close_cycle;
     real close_time;
@@ -641,7 +719,7 @@ package mqr_ref_pkg;
     mqr_key keys[int];
     mqr_message open;
     mqr_message waiting[$];
-    bit [63:0] over_length[$];
+    mqr_side side[$];
     bit [7:0] next_sequence;
     int next_uid;
     int next_message;
@@ -664,6 +742,11 @@ package mqr_ref_pkg;
     longint survivors_out;
     longint reason_count[8];
     longint overfill_count;
+    longint halted_words;
+    longint halted_legs;
+    longint window_legs;
+    int halt_bound = 0;        // most edges after a halt write at which a leg was sent to its slice
+    longint halt_edge_legs[9]; // legs accepted at each edge after a halt write
     int decision_latency_worst = -1;
     int decision_latency_best = -1;
     int decision_latency_base = -1;  // lone leg, once measured
@@ -684,7 +767,7 @@ package mqr_ref_pkg;
       keys.delete();
       open = null;
       waiting.delete();
-      over_length.delete();
+      side.delete();
       next_sequence = 0;
       beat = 0;
       framed = null;
@@ -709,7 +792,8 @@ package mqr_ref_pkg;
       open = null;
     endfunction
 
-    function mqr_event leg_in(bit [127:0] data, real t, longint cycle, bit timed, int extra = -1);
+    function mqr_event leg_in(bit [127:0] data, real t, longint cycle, bit timed, int extra = -1,
+                              int halt = HALT_NO, mqr_window window = null, int halt_edge = -1);
       leg_t leg = leg_t'(data);
       mqr_event e;
       int index;
@@ -731,18 +815,176 @@ package mqr_ref_pkg;
       e.index = index;
       e.timed = timed;
       e.extra = extra;
-      if (index >= MAX_LEGS) begin
-        over_length.push_back(status_word(WORD_OVER_LENGTH, 3'd7, 0, leg.key, open.seq_number, index[7:0], 0));
-        reason_count[7]++;
-      end else begin
+      e.copy = (halt == HALT_UNSURE) ? -1 : int'(halt == HALT_YES);
+      e.previous = open.latest;
+      if (open.latest != null) open.latest.following = e;
+      open.latest = e;
+
+      // A message stays halted from its first halted leg to its end.
+      if (e.copy == 1 || (e.previous != null && e.previous.halted == 1)) e.halted = 1;
+      else if (e.previous == null || e.previous.halted == 0) e.halted = e.copy;
+      else e.halted = -1;
+      e.halt_edge = halt_edge;
+      if (halt_edge > 0 && halt_edge <= 8) halt_edge_legs[halt_edge]++;
+      if (e.halted == 1) halted_legs++;
+
+      // window of a change
+      if (halt == HALT_UNSURE) begin
+        window_legs++;
+        e.window = window;
+        e.window_place = window.legs.size();
+        if (window.high == window.legs.size()) window.high++;
+        window.legs.push_back(e);
+      end
+
+      // over-length and halted path
+      if (e.halted != 0 || index >= MAX_LEGS) begin
+        mqr_side s = new;
+        s.leg = e;
+        s.halted_word = status_word(WORD_HALTED, 0, 0, leg.key, open.seq_number, index[7:0], 0);
+        s.sent_word = status_word(WORD_OVER_LENGTH, 3'd7, 0, leg.key, open.seq_number, index[7:0], 0);
+        s.has_sent_word = index >= MAX_LEGS;
+        side.push_back(s);
+      end
+
+      if (index < MAX_LEGS) begin
         open.legs.push_back(e);
-        tracker(leg.key).add(e);
+        if (e.halted != 1) begin
+          if (e.halted < 0) e.effect = -1;
+          e.tracked = 1;
+          tracker(leg.key).add(e);
+        end
       end
       if (leg.last) begin
         open.timed = timed;
         close_open(cycle, t);
       end
       return e;
+    endfunction
+
+    // TRADING HALT
+    function mqr_window open_window(bit old_value, bit new_value);
+      mqr_window w = new;
+      w.old_value = old_value;
+      w.new_value = new_value;
+      return w;
+    endfunction
+
+    // A leg is halted when the main copy read 1 as it was taken, or when an earlier leg of
+    // its message was halted. What is seen of one leg spreads to its neighbours in the
+    // message and, through the copy, to the other legs of its window.
+    function void judge(mqr_event e, bit halted, string how);
+      if (e.generation != generation) return;
+      if (!halted && e.halt_edge > halt_bound) halt_bound = e.halt_edge;
+      if (e.halted >= 0) begin
+        if (e.halted != halted)
+          mismatch($sformatf("judgement of %s", e.describe()), choose(e.halted == 1, "halted", "sent to its slice"), how);
+        return;
+      end
+      e.halted = halted;
+      if (halted) halted_legs++;
+      if (e.tracked) tracker(e.key).observe_halt(e, !halted);
+      if (!halted) begin
+        judge_copy(e, 0, how);
+        if (e.previous != null) judge(e.previous, 0, "as a later leg of its message was sent to its slice");
+        if (e.following != null) follow_sent(e.following);
+      end else begin
+        if (e.following != null) judge(e.following, 1, "as an earlier leg of its message was halted");
+        if (e.previous == null || e.previous.halted == 0) judge_copy(e, 1, how);
+        else if (e.copy == 0) judge(e.previous, 1, "as a later leg of its message was halted with the copy at 0");
+      end
+    endfunction
+
+    // the leg ahead was sent to its slice
+    function void follow_sent(mqr_event e);
+      if (e.copy >= 0) judge(e, e.copy == 1, $sformatf("by a copy of %0d, as the leg ahead was sent to its slice", e.copy));
+      else if (e.halted == 1) judge_copy(e, 1, "halted behind a leg that was sent to its slice");
+    endfunction
+
+    // The copy switches once within a window, so one leg's copy settles the legs of that
+    // window which lie on the far side of it.
+    function void judge_copy(mqr_event e, bit value, string how);
+      mqr_window w = e.window;
+      if (e.generation != generation) return;
+      if (e.copy >= 0) begin
+        if (e.copy != value)
+          mismatch($sformatf("main copy of HALT as %s was taken", e.describe()), $sformatf("%0d", e.copy), how);
+        return;
+      end
+      e.copy = value;
+
+      // the message
+      if (value) judge(e, 1, how);
+      else if (e.previous == null || e.previous.halted == 0) judge(e, 0, how);
+      else if (e.halted == 1) judge(e.previous, 1, "as a later leg of its message was halted with the copy at 0");
+
+      // the window
+      if (w == null || w.free || w.broken) return;
+      if (value == w.new_value) begin
+        if (e.window_place < w.high) w.high = e.window_place;
+      end else if (e.window_place + 1 > w.low) begin
+        w.low = e.window_place + 1;
+      end
+      if (w.low > w.high) begin
+        mismatch($sformatf("legs in the window of a %s", w.describe()), "one switch from the old value to the new",
+                 $sformatf("%s %s", e.describe(), how));
+        w.broken = 1;
+        return;
+      end
+      foreach (w.legs[i]) begin
+        if (w.legs[i].copy >= 0) continue;
+        if (i < w.low) judge_copy(w.legs[i], w.old_value, "by the old value, as a later leg of its window was");
+        else if (i >= w.high) judge_copy(w.legs[i], w.new_value, "by the new value, as an earlier leg of its window was");
+      end
+    endfunction
+
+    // The legs sent to slices are the first of their message, so the header's count settles
+    // every leg. Returns 0 when the count disagrees with what is already known.
+    function bit judge_header(mqr_message m, int count, string how, output int low, output int high);
+      low = 0;
+      high = m.legs.size();
+      foreach (m.legs[i]) begin
+        if (m.legs[i].halted == 0) low = i + 1;
+        if (m.legs[i].halted == 1 && high == m.legs.size()) high = i;
+      end
+      if (count < low || count > high) return 0;
+      foreach (m.legs[i]) judge(m.legs[i], i >= count, how);
+      return 1;
+    endfunction
+
+    function bit side_matches(mqr_side s, bit [63:0] word);
+      return (s.leg.halted != 0 && word == s.halted_word) || (s.leg.halted != 1 && s.has_sent_word && word == s.sent_word);
+    endfunction
+
+    function void side_missing(mqr_side s, string seen);
+      if (s.leg.halted == 1 && s.leg.halt_edge > halt_bound) halt_bound = s.leg.halt_edge;
+      mismatch($sformatf("over-length or halted word of %s", s.leg.describe()), s.expected(), seen);
+    endfunction
+
+    // words in acceptance order
+    function void side_word(bit [63:0] word, real t);
+      int found = -1;
+      if (word[63:62] == WORD_HALTED) halted_words++;
+      else reason_count[7]++;
+      foreach (side[i]) begin
+        if (side_matches(side[i], word)) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        mismatch("over-length or halted status word", (side.size() > 0) ? side[0].expected() : "none", $sformatf("%h", word));
+        return;
+      end
+      repeat (found) begin
+        mqr_side s = side.pop_front();
+        if (s.has_sent_word || s.leg.halted == 1) side_missing(s, $sformatf("%h first", word));
+        else if (s.leg.halted < 0) judge(s.leg, 0, $sformatf("with no halted word ahead of %h", word));
+      end
+      begin
+        mqr_side s = side.pop_front();
+        judge(s.leg, word[63:62] == WORD_HALTED, $sformatf("word %h", word));
+      end
     endfunction
 
     function void fill_in(bit [63:0] data, real t, longint cycle);
@@ -785,27 +1027,30 @@ package mqr_ref_pkg;
       case (word[63:62])
         WORD_REJECT: begin
           mqr_key k = tracker(word[57:47]);
+          mqr_event hit;
           reason_count[word[61:59]]++;
           foreach (k.legs[i]) begin
             if (!k.legs[i].done && k.legs[i].seq_number == word[46:39] && k.legs[i].index[7:0] == word[38:31]) begin
-              if (k.legs[i].timed || k.legs[i].extra >= 0) begin
-                int latency = int'(rej_first_cycle - 1 - k.legs[i].issue_cycle);
-                if (k.legs[i].timed) begin
-                  if (latency > decision_latency_worst) decision_latency_worst = latency;
-                  if (decision_latency_best < 0 || latency < decision_latency_best) decision_latency_best = latency;
-                  if (latency > decision_limit)
-                    mismatch($sformatf("decision latency of %s", k.legs[i].describe()),
-                             $sformatf("at most %0d cycles", decision_limit), $sformatf("%0d", latency));
-                end
-                if (k.legs[i].extra >= 0) begin
-                  decision_exact_checked++;
-                  if (decision_latency_base < 0 || latency != decision_latency_base + k.legs[i].extra)
-                    mismatch($sformatf("decision latency of %s", k.legs[i].describe()),
-                             $sformatf("%0d cycles over a lone leg's %0d", k.legs[i].extra, decision_latency_base),
-                             $sformatf("%0d", latency));
-                end
-              end
+              hit = k.legs[i];
               break;
+            end
+          end
+          if (hit != null && hit.halted < 0) judge(hit, 0, $sformatf("reject word %h", word));
+          if (hit != null && (hit.timed || hit.extra >= 0)) begin
+            int latency = int'(rej_first_cycle - 1 - hit.issue_cycle);
+            if (hit.timed) begin
+              if (latency > decision_latency_worst) decision_latency_worst = latency;
+              if (decision_latency_best < 0 || latency < decision_latency_best) decision_latency_best = latency;
+              if (latency > decision_limit)
+                mismatch($sformatf("decision latency of %s", hit.describe()),
+                         $sformatf("at most %0d cycles", decision_limit), $sformatf("%0d", latency));
+            end
+            if (hit.extra >= 0) begin
+              decision_exact_checked++;
+              if (decision_latency_base < 0 || latency != decision_latency_base + hit.extra)
+                mismatch($sformatf("decision latency of %s", hit.describe()),
+                         $sformatf("%0d cycles over a lone leg's %0d", hit.extra, decision_latency_base),
+                         $sformatf("%0d", latency));
             end
           end
           k.observe_word(word, t);
@@ -814,18 +1059,13 @@ package mqr_ref_pkg;
           overfill_count++;
           tracker(word[57:47]).observe_word(word, t);
         end
-        WORD_OVER_LENGTH: begin
-          int found = -1;
-          foreach (over_length[i]) if (over_length[i] == word) begin found = i; break; end
-          if (found < 0) mismatch("over-length status word", "one of the over-length legs", $sformatf("%h", word));
-          else over_length.delete(found);
-        end
-        default: mismatch("status word type", "0, 1 or 2", $sformatf("%h", word));
+        WORD_OVER_LENGTH, WORD_HALTED: side_word(word, t);
+        default: mismatch("status word type", "0 to 3", $sformatf("%h", word));
       endcase
     endfunction
 
     function void not_sent(mqr_message m, real t);
-      foreach (m.legs[i]) tracker(m.legs[i].key).observe_survive(m.legs[i], 0, t);
+      foreach (m.legs[i]) if (m.legs[i].tracked) tracker(m.legs[i].key).observe_survive(m.legs[i], 0, t);
     endfunction
 
     function void beat_out(bit [127:0] data, bit sop, bit eop, real t, longint cycle);
@@ -833,6 +1073,9 @@ package mqr_ref_pkg;
       if (beat == 0) begin
         bit [7:0] seq_number = data[95:88];
         int legs = int'(data[87:72]);
+        int legs_low;
+        int legs_high;
+        bit legs_fit;
         if (!sop) mismatch("mac_sop on the first beat of a frame", "1", "0");
         survivors = int'(data[111:96]);
         framed = null;
@@ -851,12 +1094,14 @@ package mqr_ref_pkg;
           return;
         end
         frames_out++;
-        if (data != header_beat(survivors, framed.seq_number, legs) || survivors == 0
-            || legs != ((framed.legs_total > MAX_LEGS) ? MAX_LEGS : framed.legs_total))
+
+        // legs sent to slices
+        legs_fit = judge_header(framed, legs, $sformatf("by the header %h", data), legs_low, legs_high);
+        if (data != header_beat(survivors, framed.seq_number, legs) || survivors == 0 || !legs_fit)
           mismatch($sformatf("header of message %0d", framed.seq_number),
-                   $sformatf("%h with 1 to %0d survivors", header_beat(survivors, framed.seq_number,
-                             (framed.legs_total > MAX_LEGS) ? MAX_LEGS : framed.legs_total),
-                             framed.legs.size()), $sformatf("%h", data));
+                   $sformatf("%h with 1 to %0d survivors%s", header_beat(survivors, framed.seq_number, legs_low),
+                             framed.legs.size(), choose(legs_high > legs_low, $sformatf(" and %0d to %0d legs",
+                             legs_low, legs_high), "")), $sformatf("%h", data));
         if (survivors > framed.legs.size()) survivors = framed.legs.size();
         if (survivors == 0) survivors = 1;
         if (framed.timed) begin
@@ -885,6 +1130,7 @@ package mqr_ref_pkg;
             mqr_event e = framed.legs[index];
             bit [127:0] first = entry_beat0(e.key, e.index, e.bid_price, e.ask_price, e.bid_size);
             bit [127:0] second = entry_beat1(e.ask_size);
+            if (e.halted != 0) judge(e, 0, $sformatf("sent in the frame of message %0d", framed.seq_number));
             if (entry_first != first || data != second)
               mismatch($sformatf("entry %0d of message %0d", index, framed.seq_number),
                        $sformatf("%h %h", first, second), $sformatf("%h %h", entry_first, data));
@@ -902,7 +1148,7 @@ package mqr_ref_pkg;
         foreach (framed.legs[i]) begin
           bit sent = (j < entry_index.size() && entry_index[j] == i);
           if (sent) j++;
-          tracker(framed.legs[i].key).observe_survive(framed.legs[i], sent, t);
+          if (framed.legs[i].tracked) tracker(framed.legs[i].key).observe_survive(framed.legs[i], sent, t);
         end
         beat = 0;
       end else begin
@@ -912,11 +1158,13 @@ package mqr_ref_pkg;
 
     // Outputs have stopped: whatever was not seen was never sent.
     function void drain(real t);
+      while (side.size() > 0) begin
+        mqr_side s = side.pop_front();
+        if (s.has_sent_word || s.leg.halted == 1) side_missing(s, "none after the drain");
+        else if (s.leg.halted < 0) judge(s.leg, 0, "with no halted word by the drain");
+      end
       while (waiting.size() > 0 && waiting[0].closed) not_sent(waiting.pop_front(), t);
       foreach (keys[k]) keys[k].drain(t);
-      foreach (over_length[i])
-        mismatch("over-length status word after drain", $sformatf("%h", over_length[i]), "none");
-      over_length.delete();
       if (beat != 0) mismatch("frame after drain", "complete", $sformatf("stopped at beat %0d", beat));
     endfunction
 

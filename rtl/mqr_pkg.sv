@@ -53,6 +53,7 @@ package mqr_pkg;
   localparam logic [1:0] STS_REJECT = 2'd0;
   localparam logic [1:0] STS_OVERFILL = 2'd1;
   localparam logic [1:0] STS_OVER_LENGTH = 2'd2;
+  localparam logic [1:0] STS_HALTED = 2'd3;
 
   // RECORD FIELDS ON THE AHB MAP
   localparam logic [2:0] FLD_LONG_LIMIT = 3'd0;

@@ -228,11 +228,82 @@ module mqr_tb;
     header_watch.delete(sequence_number);
   endfunction
 
+  // TRADING HALT
+  // A write to CONTROL or an AHB reset changes HALT in the AHB domain. The main copy
+  // takes the new value within a window of clk edges, and legs accepted inside it are
+  // judged by what the model sees of them afterwards.
+  class halt_change;
+    real start;        // legs accepted before it are judged by the old value
+    real anchor = -1;  // E of a write, or the fifth fab_clk edge of an AHB reset; -1 until known
+    bit value;
+    bit by_write;
+  endclass
+
+  bit control_value = 1;
+  halt_change halt_pending[$];
+  halt_change reset_change;
+  int reset_change_edges;
+  bit halt_settled = 1;
+  mqr_window halt_window;
+  halt_change window_change;
+  int window_edges;
+  int halt_write_edges = -1;  // edges after the latest halt write while it governs, up to 8
+  bit halt_write_reached;
+  int halt_writes_reached;
+  longint halted_taken;
+
+  // main copy history, 2 for either value
+  real copy_time[$];
+  int copy_state[$];
+  int halted_checked[2];
+
+  // halted acceptance rate
+  bit halt_rate_watch = 0;
+  bit [2:0] halted_recent;
+  int rej_high_edges;
+
+  function automatic void control_write(bit value, real now);
+    halt_change change;
+    change = new;
+    change.start = now;
+    change.anchor = now;
+    change.value = value;
+    change.by_write = 1;
+    control_value = value;
+    halt_pending.push_back(change);
+  endfunction
+
+  // main copy over a span
+  function automatic int copy_over(real from, real to);
+    int state = -1;
+    for (int i = copy_time.size() - 1; i >= 0; i--) begin
+      if (copy_time[i] > to) continue;
+      if (state < 0) state = copy_state[i];
+      else if (copy_state[i] != state) return 2;
+      if (copy_time[i] <= from) return state;
+    end
+    return 2;
+  endfunction
+
+  always @(negedge fab_rst_n) begin
+    control_value = 1;
+    if (reset_change == null) begin
+      reset_change = new;
+      reset_change.start = $realtime;
+      reset_change.value = 1;
+      reset_change_edges = 0;
+      halt_pending.push_back(reset_change);
+    end
+  end
+
   always @(posedge clk) begin
     real now;
     bit in_reset;
     bit rej_next;
     bit mac_next;
+    bit halted_now;
+    int copy;
+    halt_change change;
     now = $realtime;
     cycle++;
 
@@ -280,11 +351,63 @@ module mqr_tb;
       end
     end
 
+    // main copy of HALT
+    while (halt_pending.size() > 0 && halt_pending[0].start < now) begin
+      change = halt_pending.pop_front();
+      if (halt_window == null) begin
+        if (change.value == halt_settled) continue;
+        halt_window = model.open_window(halt_settled, change.value);
+      end else if (change.value != halt_window.new_value) begin
+        halt_window.free = 1;
+        halt_window.new_value = change.value;
+      end else begin
+        continue;
+      end
+      window_change = change;
+      window_edges = 0;
+      halt_write_edges = (change.by_write && change.value && !halt_window.free) ? 0 : -1;
+      halt_write_reached = 0;
+    end
+    if (halt_window != null && window_change.anchor >= 0 && window_change.anchor < now) begin
+      window_edges++;
+      if (window_edges == 4) begin
+        halt_settled = halt_window.new_value;
+        halt_window = null;
+      end
+    end
+    if (halt_write_edges >= 0) halt_write_edges = (halt_write_edges < 8) ? halt_write_edges + 1 : -1;
+
+    // copy after this edge
+    if (!rst_n) copy = (rst_low_edges >= 5) ? 1 : 2;
+    else if (release_cycle >= 0 && !clear_seen) copy = 2;
+    else if (halt_window != null) copy = (window_edges >= 3) ? int'(halt_window.new_value) : 2;
+    else copy = halt_settled;
+    if (copy_state.size() == 0 || copy_state[$] != copy) begin
+      copy_time.push_back(now);
+      copy_state.push_back(copy);
+      if (copy_time.size() > 64) begin
+        void'(copy_time.pop_front());
+        void'(copy_state.pop_front());
+      end
+    end
+
     // transfers in
+    halted_now = 0;
     if (armed && leg_valid && leg_ready === 1'b1) begin
       mqr_event taken;
-      taken = model.leg_in(leg_data, now, cycle, leg_timed, leg_extra);
+      int halt;
+      halt = (halt_window != null) ? HALT_UNSURE : halt_settled ? HALT_YES : HALT_NO;
+      taken = model.leg_in(leg_data, now, cycle, leg_timed, leg_extra, halt, halt_window,
+                           (halt_write_edges > 0) ? halt_write_edges : -1);
       legs_taken++;
+      if (taken.halted == 1) begin
+        halted_taken++;
+        halted_now = 1;
+      end
+      if (halt_write_edges > 0 && !halt_write_reached) begin
+        halt_write_reached = 1;
+        halt_writes_reached++;
+      end
       if (taken.index == 0) header_watch.delete(taken.seq_number);
       if (leg_header != HEADER_UNTIMED && leg_data[14] && taken.index < MAX_LEGS)
         header_watch[taken.seq_number] = '{close_cycle: cycle, kind: leg_header};
@@ -311,6 +434,12 @@ module mqr_tb;
       mac_waiting = 0;
     end
     quiet_cycles = (rej_valid === 1'b1 || mac_valid === 1'b1) ? 0 : quiet_cycles + 1;
+
+    // two halted legs in three cycles
+    rej_high_edges = (rej_ready === 1'b1) ? rej_high_edges + 1 : 0;
+    halted_recent = {halted_recent[1:0], halted_now};
+    if (halt_rate_watch && rej_high_edges >= 6 && halted_recent == 3'b111)
+      mismatch("halted legs accepted in three cycles with rej_ready high", "at most 2", "3");
 
     // leg driver
     if (!leg_valid || leg_ready === 1'b1) begin
@@ -425,6 +554,7 @@ module mqr_tb;
     if (!op.sel) return EXPECT_NONE;
     if (!op.trans[1]) return EXPECT_ZERO_WAIT;
     if (op.size != 2 || op.addr[1:0] != 0) return EXPECT_ERROR;
+    if (op.addr == CONTROL_ADDR) return EXPECT_OKAY;
     if (op.addr[16]) return (op.write || op.addr != STATUS_ADDR) ? EXPECT_ERROR : EXPECT_OKAY;
     if (op.write && op.addr[4:3] == 2'b11) return EXPECT_ERROR;
     if (ready_state == READY_NO) return EXPECT_ERROR;
@@ -490,11 +620,22 @@ module mqr_tb;
       default: ;
     endcase
 
+    // registers of the AHB side
+    if (data_op.addr[16] && data_op.sel && data_op.trans[1] && data_op.size == 2 && expect_now == EXPECT_OKAY
+        && data_waits > 0)
+      mismatch($sformatf("wait states of %s", op_text(data_op)), "none", $sformatf("%0d", data_waits));
     if (!error && !data_op.write && data_op.addr == STATUS_ADDR && data_op.sel && data_op.trans[1] && data_op.size == 2) begin
-      if ($isunknown(rdata) || rdata[31:1] != 0 || (ready_state != READY_UNSURE && rdata[0] != (ready_state == READY_YES)))
-        mismatch("STATUS read", (ready_state == READY_UNSURE) ? string'("0000000x") : $sformatf("%08h", ready_state == READY_YES),
-                 $sformatf("%h", rdata));
+      int halted_expect = copy_over(now - 3.0 * fab_period - 0.5, now);
+      if ($isunknown(rdata) || rdata[31:2] != 0 || (ready_state != READY_UNSURE && rdata[0] != (ready_state == READY_YES))
+          || (halted_expect < 2 && rdata[1] != halted_expect[0]))
+        mismatch("STATUS read", $sformatf("HALTED %s, READY %s, other bits 0", (halted_expect < 2) ? $sformatf("%0d", halted_expect) : "x",
+                 (ready_state == READY_UNSURE) ? "x" : $sformatf("%0d", ready_state == READY_YES)), $sformatf("%h", rdata));
+      if (halted_expect < 2) halted_checked[halted_expect]++;
       if (rdata[0] === 1'b1 && ready_state == READY_UNSURE && rst_n && release_cycle >= 0) ready_seen = 1;
+    end
+    if (!error && data_op.addr == CONTROL_ADDR && data_op.sel && data_op.trans[1] && data_op.size == 2) begin
+      if (data_op.write) control_write(data_op.wdata[0], now);
+      else if (rdata !== {31'd0, control_value}) mismatch("CONTROL read", $sformatf("%08h", control_value), $sformatf("%h", rdata));
     end
 
     if (record_access(data_op) && !reset_hit) begin
@@ -516,6 +657,13 @@ module mqr_tb;
     now = $realtime;
     hready_now = HREADY;
     fab_cycle++;
+    if (reset_change != null) begin
+      reset_change_edges++;
+      if (reset_change_edges == 5) begin
+        reset_change.anchor = now;
+        reset_change = null;
+      end
+    end
 
     // READY as seen from this domain
     if (!rst_n) begin
@@ -873,6 +1021,38 @@ module mqr_tb;
     wait_ready();
   endtask
 
+  // HALT write, settled
+  task automatic set_halt(bit value);
+    void'(ahb_push(1, CONTROL_ADDR, 32'(value)));
+    ahb_quiet();
+    clk_wait(5);
+  endtask
+
+  // Bring-up ends with a write of 0 to CONTROL once the limits are loaded. The run goes on
+  // 517 fab_clk cycles after the call, 2000 clk cycles of 1.034 ns, so that both clocks
+  // keep the phase that they had in the runs of release 1.0 and the figures compare.
+  task automatic start_quoting();
+    real start = $realtime;
+    set_halt(0);
+    #(start + 516.5 * fab_period - $realtime);
+    @(posedge fab_clk);
+  endtask
+
+  task automatic wait_halted(bit value);
+    ahb_result_t result;
+    int polls = 0;
+    do begin
+      ahb_read(STATUS_ADDR, result);
+      if (++polls == 20) begin
+        mismatch("STATUS HALTED", $sformatf("%0d within 20 reads", value), $sformatf("%h", result.rdata));
+        return;
+      end
+    end while (result.error || result.aborted || result.rdata[1] !== value);
+    // one read with HALTED settled
+    fab_wait(4);
+    ahb_read(STATUS_ADDR, result);
+  endtask
+
   task automatic wait_legs_sent(int limit = 200000);
     int waited = 0;
     while (leg_queue.size() > 0 || leg_valid || fill_queue.size() > 0 || fill_valid) begin
@@ -904,6 +1084,9 @@ module mqr_tb;
   endtask
 
   function automatic void finish_run();
+    // Only runs with legs at each of the first four edges after a halt write print the bound.
+    if (model.halt_edge_legs[1] > 0 && model.halt_edge_legs[2] > 0 && model.halt_edge_legs[3] > 0 && model.halt_edge_legs[4] > 0)
+      $display("FIGURE halt_bound_cycles %0d", model.halt_bound);
     $display("FIGURE cycles %0d", cycle);
     $display("STATS legs=%0d fills=%0d words=%0d beats=%0d frames=%0d survivors=%0d record_accesses=%0d errors=%0d",
              model.legs_in, model.fills_in, model.words_out, model.beats_out, model.frames_out, model.survivors_out,
@@ -912,6 +1095,9 @@ module mqr_tb;
              model.reason_count[1], model.reason_count[2], model.reason_count[3], model.reason_count[4],
              model.reason_count[5], model.reason_count[6], model.reason_count[7], model.overfill_count,
              model.widest(), longest_wait);
+    $display("STATS halted_legs=%0d halted_words=%0d window_legs=%0d halt_writes_reached=%0d edge_legs=%0d,%0d,%0d,%0d halted_reads=%0d,%0d",
+             model.halted_legs, model.halted_words, model.window_legs, halt_writes_reached, model.halt_edge_legs[1],
+             model.halt_edge_legs[2], model.halt_edge_legs[3], model.halt_edge_legs[4], halted_checked[0], halted_checked[1]);
     if (mismatches == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1021,6 +1207,7 @@ module mqr_tb;
     void'($value$plusargs("legs=%d", legs_total));
     void'($value$plusargs("window=%d", window));
     power_up();
+    start_quoting();
     mac_pattern.mode = READY_LINE_RATE;
     loading = 1;
     feeding = 1;
@@ -1050,6 +1237,7 @@ module mqr_tb;
   task automatic run_latency();
     int exact_sent = 0;
     power_up();
+    start_quoting();
     for (int i = 0; i < 16; i++) begin
       send_leg(reject_leg(11'(rng.range(0, 2047)), 1, 1), 0, 1);
       clk_wait(40);
@@ -1158,6 +1346,51 @@ module mqr_tb;
     $display("FIGURE header_latency_loaded_cycles %0d", header_loaded_worst);
     if (model.decision_latency_worst < 0 || header_clean_worst < 0 || header_loaded_worst < 0)
       mismatch("latency", "measured", "no timed leg or header seen");
+    halt_and_credits();
+  endtask
+
+  // Halted legs take no credit and no status slot, so after the clear each slice again
+  // takes a burst of one leg per credit with no leg waiting.
+  task automatic halt_and_credits();
+    int exact_sent = 0;
+    longint exact_before;
+    longint halted_before;
+    set_halt(1);
+    halted_before = model.halted_words;
+    for (int i = 0; i < 240; i++) begin
+      bit [10:0] key = slice_key(i % 4, rng.range(0, 1));
+      send_leg(flags(rng.chance(1, 2) ? reject_leg(key) : cancel_leg(key), i % 8 == 0, i % 8 == 7));
+      send_fill(slice_key((i + 1) % 4, rng.range(0, 1)), rng.chance(1, 2), 24'(rng.range(1, 999)));
+    end
+    wait_legs_sent(3000);
+    drain();
+    expect_figure("halted words among fills", model.halted_words - halted_before, 240);
+
+    set_halt(0);
+    exact_before = model.decision_exact_checked;
+    for (int burst = 0; burst < 16; burst++) begin
+      bit [10:0] keys[$];
+      while (keys.size() < SLICE_LEG_CREDITS) begin
+        bit [10:0] key = slice_key(burst % 4, rng.range(0, 1));
+        if (!(key inside {keys})) keys.push_back(key);
+      end
+      foreach (keys[i]) begin
+        send_leg(reject_leg(keys[i], i == 0, i == SLICE_LEG_CREDITS - 1), (i == 0) ? rng.range(16, 40) : 0, 0, 0);
+        exact_sent++;
+      end
+    end
+    wait_legs_sent();
+    clk_wait(60);
+    expect_figure("legs with an exact decision latency after the halt", model.decision_exact_checked - exact_before, exact_sent);
+
+    for (int i = 0; i < 600; i++) begin
+      bit [10:0] key = 11'(rng.range(0, 2047));
+      send_leg(flags(rng.chance(1, 3) && last_leg.exists(key) ? last_leg[key] : rng.chance(1, 2) ? reject_leg(key)
+                     : cancel_leg(key), rng.chance(1, 16), rng.chance(1, 16)));
+      if (rng.chance(1, 4)) send_fill(key, rng.chance(1, 2), 24'(rng.range(1, 999)));
+      while (leg_queue.size() > 32) @(posedge clk);
+    end
+    drain();
   endtask
 
   // SAME KEY
@@ -1185,6 +1418,7 @@ module mqr_tb;
       if (row <= 16) load_limits(k);
     end
     ahb_quiet();
+    start_quoting();
     foreach (fill_keys[i]) send_leg(make_leg(fill_keys[i], 10, 10, 24'(rng.range(100, 200)), 24'(rng.range(100, 200)), 1, 1));
     drain();
 
@@ -1302,6 +1536,7 @@ module mqr_tb;
     bit [10:0] keys[$];
     void'($value$plusargs("legs=%d", legs_total));
     power_up();
+    start_quoting();
     rej_pattern.mode = READY_STRETCHES;
     rej_pattern.low_max = 300;
     rej_pattern.high_max = 30;
@@ -1365,6 +1600,71 @@ module mqr_tb;
     for (int reason = 1; reason <= 7; reason++)
       if (model.reason_count[reason] == 0) mismatch($sformatf("reject reason %0d", reason), "seen in this run", "never");
     if (model.overfill_count == 0) mismatch("overfill status", "seen in this run", "never");
+    halted_rate();
+  endtask
+
+  // Halted legs share the over-length path and its two-entry FIFO.
+  task automatic halted_rate();
+    int window = 600;
+    longint start;
+    longint taken;
+    real rate;
+    rej_pattern.mode = READY_HIGH;
+    mac_pattern.mode = READY_HIGH;
+    set_halt(1);
+    taken = legs_taken;
+    fork
+      for (int i = 0; i < 1200; i++) begin
+        send_leg(cancel_leg(11'(rng.range(0, 2047)), i % 50 == 0, i % 50 == 49));
+        while (leg_queue.size() >= 8) @(posedge clk);
+      end
+    join_none
+    while (legs_taken - taken < 40) @(posedge clk);
+    halt_rate_watch = 1;
+    start = halted_taken;
+    clk_wait(window);
+    halt_rate_watch = 0;
+    rate = real'(halted_taken - start) / window;
+    $display("FIGURE halted_legs_per_cycle %0.3f", rate);
+    if (rate > 2.0 / 3.0 + 1.0 / window)
+      mismatch("halted legs a cycle with rej_ready high", "at most 0.667", $sformatf("%0.3f", rate));
+    wait_legs_sent();
+    drain();
+
+    // Legs taken while the path is full wait at ingress. One held across a change of HALT
+    // keeps the judgement of the cycle that took it: halted here, then over-length and sent.
+    rej_pattern.mode = READY_LOW;
+    for (int i = 0; i < 6; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), 1, 1));
+    clk_wait(40);
+    set_halt(0);
+    rej_pattern.mode = READY_HIGH;
+    drain();
+    for (int i = 0; i < 256; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, 0));
+    wait_legs_sent();
+    rej_pattern.mode = READY_LOW;
+    for (int i = 0; i < 6; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), 0, i == 5));
+    clk_wait(40);
+    set_halt(1);
+    rej_pattern.mode = READY_HIGH;
+    drain();
+
+    // over-length and halted words in order
+    rej_pattern.mode = READY_STRETCHES;
+    rej_pattern.low_max = 60;
+    rej_pattern.high_max = 20;
+    set_halt(0);
+    for (int round = 0; round < 3; round++) begin
+      taken = legs_taken;
+      for (int i = 0; i < 300; i++) begin
+        send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, i == 299));
+        if (rng.chance(1, 3)) send_fill(11'(rng.range(0, 2047)), rng.chance(1, 2), 24'(rng.range(1, 999)));
+      end
+      while (legs_taken - taken < 250 + 4 * round) @(posedge clk);
+      void'(ahb_push(1, CONTROL_ADDR, 1));
+      while (legs_taken - taken < 266 + 4 * round) @(posedge clk);
+      void'(ahb_push(1, CONTROL_ADDR, 0));
+      drain();
+    end
   endtask
 
   // AHB SLAVE
@@ -1376,7 +1676,10 @@ module mqr_tb;
     int id;
 
     // first cycles after reset
+    // Quoting starts ahead of the limits here, so that the leg in the first cycle of
+    // leg_ready still goes to its slice.
     send_leg(cancel_leg(key, 1, 1));
+    void'(ahb_push(1, CONTROL_ADDR, 0));
     first_id = ahb_push(1, field_addr(key, 2), 32'hdead_0123, 2, 1, NONSEQ, 1);
     void'(ahb_push(1, field_addr(key, 3), 32'hbeef_4567));
     void'(ahb_push(1, field_addr(key, 0), 32'hff12_3456));
@@ -1426,6 +1729,42 @@ module mqr_tb;
     drain();
     for (int field = 0; field < 8; field++) ahb_read(field_addr(probe, 3'(field)), result);
 
+    // CONTROL and STATUS.HALTED
+    void'(ahb_push(1, CONTROL_ADDR, 32'h0000_0001));
+    void'(ahb_push(0, CONTROL_ADDR, 0));
+    wait_halted(1);
+    for (int i = 0; i < 6; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, i == 5));
+    wait_legs_sent();
+    void'(ahb_push(1, CONTROL_ADDR, 32'hffff_fffe));
+    void'(ahb_push(0, CONTROL_ADDR, 0));
+    wait_halted(0);
+    void'(ahb_push(1, CONTROL_ADDR, 32'h0000_5555));
+    void'(ahb_push(0, CONTROL_ADDR, 0));
+    void'(ahb_push(1, CONTROL_ADDR, 32'h8000_0000));
+    void'(ahb_push(0, CONTROL_ADDR, 0));
+    wait_halted(0);
+
+    // CONTROL ERROR cases
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      void'(ahb_push(1, CONTROL_ADDR, 32'hffff_ffff, 3'(size)));
+      void'(ahb_push(0, CONTROL_ADDR, 0, 3'(size)));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      void'(ahb_push(1, CONTROL_ADDR | 17'(offset), 32'hffff_ffff));
+      void'(ahb_push(0, CONTROL_ADDR | 17'(offset), 0));
+    end
+    void'(ahb_push(1, STATUS_ADDR, 32'hffff_ffff));
+    void'(ahb_push(0, CONTROL_ADDR, 0));
+    ahb_quiet();
+    wait_halted(0);
+    for (int i = 0; i < 6; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, i == 5));
+    drain();
+    expect_figure("halted words in the CONTROL phase", model.halted_words, 6);
+    if (halted_checked[0] == 0 || halted_checked[1] == 0)
+      mismatch("STATUS reads with HALTED known", "some at 0 and some at 1", $sformatf("%0d at 0, %0d at 1",
+               halted_checked[0], halted_checked[1]));
+
     // every ERROR case
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
@@ -1439,8 +1778,8 @@ module mqr_tb;
     void'(ahb_push(1, field_addr(probe, 6), 32'h3333));
     void'(ahb_push(1, field_addr(probe, 7), 32'h4444));
     void'(ahb_push(1, STATUS_ADDR, 32'h1));
-    void'(ahb_push(0, 17'h10004, 0));
-    void'(ahb_push(1, 17'h10004, 32'h5555));
+    void'(ahb_push(0, 17'h10008, 0));
+    void'(ahb_push(1, 17'h1000c, 32'h5555));
     void'(ahb_push(0, 17'h18000, 0));
     void'(ahb_push(1, 17'h1fffc, 32'h6666));
     void'(ahb_push(0, 17'h10001, 0));
@@ -1485,6 +1824,7 @@ module mqr_tb;
   task automatic run_resets();
     ahb_result_t result;
     bit [10:0] key = 11'(rng.range(0, 2047));
+    longint prior;
     int id;
     int steps = 16;
     void'($value$plusargs("steps=%d", steps));
@@ -1493,6 +1833,7 @@ module mqr_tb;
     power_up(16, 4);
     for (int i = 0; i < 64; i++) load_limits(11'(i));
     ahb_quiet();
+    start_quoting();
 
     // main reset alone in traffic
     reset_traffic(300);
@@ -1512,11 +1853,14 @@ module mqr_tb;
     for (int i = 0; i < 64; i++) load_limits(11'(i));
     reset_traffic(300);
     fab_wait(40);
+    prior = model.halted_words;
     fab_reset(4);
     id = ahb_push(0, field_addr(key, 3), 0);
     ahb_wait(id, result);
     if (result.error || result.aborted) mismatch("first access after the AHB reset", "OKAY", "ERROR or none");
     drain();
+    if (model.halted_words == prior) mismatch("legs after an AHB reset in traffic", "halted", "no halted word");
+    set_halt(0);
 
     // READY falls soon after the main reset
     ahb_quiet();
@@ -1538,6 +1882,7 @@ module mqr_tb;
     wait_clear();
     ahb_quiet();
     drain();
+    set_halt(0);
 
     // AHB reset in each cycle of a write and of a read
     for (int step = 0; step < steps; step++) begin
@@ -1591,6 +1936,111 @@ module mqr_tb;
                  $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
     end
     drain();
+
+    // resets with and without HALT
+    for (int round = 0; round < 6; round++) reset_halt_case(round % 3, round >= 3, key);
+
+    // STATUS in every fab_clk cycle across a main reset, the release moved a clk cycle each time
+    set_halt(0);
+    for (int step = 0; step < 8; step++) begin
+      fork
+        main_reset(16 + step);
+        begin
+          clk_wait(10 + step);
+          repeat (12) void'(ahb_push(0, STATUS_ADDR, 0));
+        end
+      join
+      wait_clear();
+      ahb_quiet();
+    end
+
+    // HALTED follows CONTROL again once leg_ready has risen after a main reset
+    prior = halted_checked[0];
+    fork
+      main_reset(16);
+      begin
+        clk_wait(240);
+        repeat (40) void'(ahb_push(0, STATUS_ADDR, 0));
+      end
+    join
+    ahb_quiet();
+    wait_clear();
+    if (halted_checked[0] - prior < 8)
+      mismatch("STATUS reads with HALTED known to be 0 after the clear of a main reset", "at least 8",
+               $sformatf("%0d", halted_checked[0] - prior));
+
+    // HALTED reads 1 through a long main reset, although CONTROL holds 0
+    prior = halted_checked[1];
+    fork
+      main_reset(64);
+      begin
+        clk_wait(8);
+        repeat (12) void'(ahb_push(0, STATUS_ADDR, 0));
+      end
+    join
+    wait_clear();
+    ahb_quiet();
+    if (halted_checked[1] - prior < 8)
+      mismatch("STATUS reads with HALTED known to be 1 in a long main reset", "at least 8", $sformatf("%0d", halted_checked[1] - prior));
+    expect_figure("STATUS reads with HALTED known to be 1", halted_checked[1] > 0, 1);
+    expect_figure("STATUS reads with HALTED known to be 0", halted_checked[0] > 0, 1);
+  endtask
+
+  // Reset kinds: 0 main, 1 AHB, 2 both. An AHB reset sets HALT and the main reset keeps
+  // it, so only the main reset alone with HALT at 0 leaves legs unhalted.
+  task automatic reset_halt_case(int kind, bit halted, bit [10:0] key);
+    ahb_result_t result;
+    longint prior;
+    int id;
+    bit halted_after = halted || kind != 0;
+    set_halt(halted);
+    for (int i = 0; i < 150; i++) begin
+      bit [10:0] target = 11'(rng.range(0, 63));
+      send_leg(flags(rng.chance(1, 2) ? cancel_leg(target) : sized_leg(target), rng.chance(1, 6), rng.chance(1, 6)),
+               rng.range(0, 2));
+      if (rng.chance(1, 3)) send_fill(target, rng.chance(1, 2), 24'(rng.range(1, 500)));
+    end
+    clk_wait(rng.range(40, 120));
+    void'(ahb_push(0, field_addr(11'(rng.range(0, 63)), 5), 0));
+    fab_wait(rng.range(1, 10));
+    prior = model.halted_words;
+    case (kind)
+      0: main_reset(16);
+      1: fab_reset(4);
+      default: fork
+        main_reset(16);
+        fab_reset(4);
+      join
+    endcase
+    // no leg is taken from the main reset to the end of the clear
+    if (kind != 1) prior = model.halted_words;
+
+    // first access after the reset
+    if (kind == 0) begin
+      id = ahb_push(1, field_addr(key, 2), 32'h0000_0321, 2, 1, NONSEQ, 1);
+      void'(ahb_push(0, CONTROL_ADDR, 0));
+    end else begin
+      id = ahb_push(0, CONTROL_ADDR, 0);
+      void'(ahb_push(1, field_addr(key, 2), 32'h0000_0321, 2, 1, NONSEQ, 1));
+    end
+    ahb_wait(id, result);
+    if (result.error || result.aborted)
+      mismatch($sformatf("first access after reset kind %0d, HALT %0d", kind, halted), "OKAY", "ERROR or none");
+    if (kind != 1) wait_clear();
+    send_leg(cancel_leg(key, 1, 1));
+    ahb_quiet();
+    wait_halted(halted_after);
+    drain();
+    if ((model.halted_words > prior) != halted_after)
+      mismatch($sformatf("legs after reset kind %0d with HALT %0d", kind, halted), choose(halted_after, "halted", "sent to slices"),
+               $sformatf("%0d halted words", model.halted_words - prior));
+
+    // quoting again
+    set_halt(0);
+    prior = model.halted_words;
+    send_message(8);
+    drain();
+    expect_figure($sformatf("halted words after the clear that followed reset kind %0d", kind), model.halted_words - prior, 0);
   endtask
 
   // MESSAGES AND FRAMES
@@ -1599,10 +2049,59 @@ module mqr_tb;
       send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, i == count - 1), (i == 0) ? gap : 0, timed && i == count - 1);
   endtask
 
+  // legs taken within a wait
+  task automatic count_taken(longint from, int limit, int cycles, string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (legs_taken - from > limit) begin
+        mismatch(what, $sformatf("at most %0d", limit), $sformatf("%0d", legs_taken - from));
+        break;
+      end
+    end
+  endtask
+
   task automatic run_messages();
     bit [10:0] key = 11'(rng.range(0, 2047));
     longint taken;
+    longint frames;
+    longint halted_before;
     power_up();
+
+    // halted power-up, mac_ready low
+    mac_pattern.mode = READY_LOW;
+    taken = legs_taken;
+    for (int i = 0; i < 40; i++) send_message(1);
+    count_taken(taken, 40, 400, "halted one-leg messages taken with mac_ready low");
+    expect_figure("halted one-leg messages taken with mac_ready low", legs_taken - taken, 40);
+    send_message(5);
+    send_message(1);
+    send_message(300);
+    for (int i = 0; i < 3; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), i == 0, 0));
+    wait_legs_sent(3000);
+    expect_figure("frames from the halted power-up", model.frames_out, 0);
+
+    // message open across the clear
+    // It stays halted to its end, and the message after it is judged as usual.
+    mac_pattern.mode = READY_HIGH;
+    start_quoting();
+    for (int i = 0; i < 4; i++) send_leg(cancel_leg(11'(rng.range(0, 2047)), 0, i == 3));
+    drain();
+    expect_figure("frames of the message open across the clear", model.frames_out, 0);
+    expect_figure("halted words of the power-up", model.halted_words, 353);
+    send_message(4);
+    drain();
+    expect_figure("frames after the halted power-up", model.frames_out, 1);
+    expect_figure("survivors after the halted power-up", model.survivors_out, 4);
+    expect_figure("halted words after the halted power-up", model.halted_words, 353);
+
+    // open-message limit after the halt
+    mac_pattern.mode = READY_LOW;
+    taken = legs_taken;
+    for (int i = 0; i < 20; i++) send_message(1);
+    count_taken(taken, 16, 400, "one-leg messages taken with mac_ready low after the halted ones");
+    expect_figure("one-leg messages taken with mac_ready low after the halted ones", legs_taken - taken, 16);
+    mac_pattern.mode = READY_HIGH;
+    drain();
 
     // message flag rules
     send_leg(cancel_leg(key, 1, 1));
@@ -1664,6 +2163,31 @@ module mqr_tb;
     if (!(leg_valid && leg_ready === 1'b0)) mismatch("leg_ready with 16 messages open", "low", "high or no leg waiting");
     mac_pattern.mode = READY_STRETCHES;
     drain();
+
+    // halted messages behind a held frame
+    // The 15 after the held message close at the head of the drain. The 16th needs the held
+    // message's table entry: it is taken and waits, so the port takes one or two more, until
+    // the ingress register and its skid entry are full, and then nothing while mac_ready is low.
+    mac_pattern.mode = READY_LOW;
+    frames = model.frames_out;
+    send_message(1);
+    wait_legs_sent(200);
+    clk_wait(20);
+    set_halt(1);
+    halted_before = model.halted_words;
+    taken = legs_taken;
+    for (int i = 0; i < 20; i++) send_message(1);
+    count_taken(taken, 18, 400, "halted one-leg messages taken behind a held frame");
+    if (legs_taken - taken < 17)
+      mismatch("halted one-leg messages taken behind a held frame", "17 or 18", $sformatf("%0d", legs_taken - taken));
+    if (!(leg_valid && leg_ready === 1'b0))
+      mismatch("leg_ready behind a message that waits for the held frame's entry", "low", "high or no leg waiting");
+    expect_figure("frames sent with mac_ready low", model.frames_out - frames, 0);
+    mac_pattern.mode = READY_STRETCHES;
+    drain();
+    expect_figure("frames of the held message and the halted ones behind it", model.frames_out - frames, 1);
+    expect_figure("halted words behind the held frame", model.halted_words - halted_before, 20);
+    set_halt(0);
   endtask
 
   // SHORT MESSAGES
@@ -1678,6 +2202,7 @@ module mqr_tb;
     real bound;
     void'($value$plusargs("legs=%d", legs_total));
     power_up();
+    start_quoting();
     mac_pattern.mode = READY_LINE_RATE;
     fork
       feed_messages(legs_total, 4, 4, 33, 0);
@@ -1727,6 +2252,7 @@ module mqr_tb;
     power_up();
     for (int i = 0; i < 8; i++) load_limits(11'(i));
     ahb_quiet();
+    start_quoting();
     reset_traffic(100);
     drain();
 
@@ -1783,11 +2309,29 @@ module mqr_tb;
   endtask
 
   // MIXED TRAFFIC
+  // With +halts=1 HALT is set and cleared at random through the traffic, from a draw of
+  // its own, so that the legs, fills and accesses stay those of the seed.
+  int halts = 0;
+  bit toggling = 0;
+
+  task automatic toggle_halt();
+    mqr_rng draw = new(64'(seed) ^ 64'h4a17_0000_4a17_0000);
+    bit value = 0;
+    toggling = 1;
+    while (toggling) begin
+      fab_wait(value ? draw.range(10, 80) : draw.range(60, 400));
+      if (!toggling) break;
+      value = !value;
+      void'(ahb_push(1, CONTROL_ADDR, {31'(draw.next()), value}));
+    end
+  endtask
+
   // Leg keys and fill keys swap each phase, so that fills act on quotes left by earlier legs.
   task automatic run_mixed();
     bit [10:0] half[2][$];
     int phases = 8;
     void'($value$plusargs("phases=%d", phases));
+    void'($value$plusargs("halts=%d", halts));
     power_up();
     for (int i = 0; i < 128; i++) begin
       bit [10:0] k = 11'(rng.range(0, 2047));
@@ -1795,6 +2339,8 @@ module mqr_tb;
       if (i % 3 != 0) load_limits(k);
     end
     ahb_quiet();
+    start_quoting();
+    if (halts) fork toggle_halt(); join_none
     for (int phase = 0; phase < phases; phase++) begin
       bit [10:0] legs_to[$] = half[phase % 2];
       bit [10:0] fills_to[$] = half[1 - phase % 2];
@@ -1841,11 +2387,15 @@ module mqr_tb;
           void'(ahb_push(0, field_addr(fills_to[0], 5), 0));
           fab_wait(rng.range(1, 12));
           fab_reset(rng.range(4, 9));
+          void'(ahb_push(1, CONTROL_ADDR, 0));
         end
         default: ;
       endcase
       drain(100);
     end
+    toggling = 0;
+    set_halt(0);
+    drain(100);
   endtask
 
   // CASES OF THE SPECIFICATION
@@ -1856,6 +2406,7 @@ module mqr_tb;
     longint prior;
     int id;
     power_up();
+    start_quoting();
 
     // Ring row 0 holds a rejected leg while fills of slice 1 are decided, and a later leg survives.
     send_leg(make_leg(slice_key(0, rng.range(0, 1)), 32'(rng.range(1, 1000)), 0, 24'(rng.range(1, 999)), 0, 1, 0));
@@ -1907,8 +2458,10 @@ module mqr_tb;
     main_reset(16);
     clk_wait(20);
     ahb_read(STATUS_ADDR, result);
-    if (result.error || result.rdata != 0) mismatch("STATUS during the clear", "OKAY 00000000",
-                                                    $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
+    // HALTED may still read 1 here: the copy need only follow CONTROL by the time leg_ready rises.
+    if (result.error || result.rdata[31:2] != 0 || result.rdata[0] != 0)
+      mismatch("STATUS during the clear", "OKAY with READY 0 and bits 31:2 at 0",
+               $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
     id = ahb_push(1, field_addr(key, 2), 32'h4242);
     ahb_wait(id, result);
     if (!result.error) mismatch("record write during the clear", "ERROR", "OKAY");
@@ -1918,6 +2471,53 @@ module mqr_tb;
     if (result.error || result.rdata != 0) mismatch("clip after a write during the clear", "OKAY 00000000",
                                                     $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
     drain();
+    halt_sweep();
+  endtask
+
+  // HALT set, then cleared, at every place around a message's legs. Each round writes
+  // sizes of its own, so the working bid and ask read back show which legs landed.
+  task automatic halt_sweep();
+    bit [10:0] keys[$];
+    int rounds = 2 * 34;
+    while (keys.size() < 12) begin
+      bit [10:0] key = slice_key(keys.size() % 4, rng.range(0, 1));
+      if (!(key inside {keys})) keys.push_back(key);
+    end
+    foreach (keys[i]) begin
+      ahb_write(keys[i], 2, 1000);
+      ahb_write(keys[i], 3, 60000);
+      ahb_write(keys[i], 0, 32'h007f_ffff);
+      ahb_write(keys[i], 1, 32'h007f_ffff);
+    end
+    ahb_quiet();
+    for (int round = 0; round < rounds; round++) begin
+      bit value = round % 2 == 0;
+      int shift = round / 2 - 12;  // write behind the first leg, in clk cycles, before the write's own delay
+      int count = (round / 2 < 30) ? 12 : 3;
+      @(posedge fab_clk);
+      fork
+        begin
+          clk_wait((shift > 0) ? shift : 0);
+          void'(ahb_push(1, CONTROL_ADDR, 32'(value)));
+        end
+      join_none
+      for (int i = 0; i < count; i++)
+        send_leg(make_leg(keys[i], 32'(rng.range(0, 60000)), 32'(rng.range(0, 60000)), 24'(round + 1), 24'(round + 101),
+                          i == 0, i == count - 1), (i == 0 && shift < 0) ? -shift : 0);
+      wait_legs_sent();
+      clk_wait(30);
+      ahb_quiet();
+      clk_wait(5);
+      for (int i = 0; i < count; i++) begin
+        void'(ahb_push(0, field_addr(keys[i], 6), 0));
+        void'(ahb_push(0, field_addr(keys[i], 7), 0));
+      end
+      ahb_quiet();
+    end
+    drain();
+    for (int place = 1; place <= 4; place++)
+      if (model.halt_edge_legs[place] == 0)
+        mismatch($sformatf("legs accepted at edge %0d after a halt write", place), "at least one", "none");
   endtask
 
   initial begin

@@ -1,4 +1,4 @@
-// AHB-Lite slave for the record map and STATUS, and the fab_clk side of the record handshake.
+// AHB-Lite slave for the record map, STATUS and CONTROL, and the fab_clk side of the record handshake.
 module mqr_ahb_slave (
   input  logic        fab_clk,
   input  logic        fab_rst_n,
@@ -20,7 +20,9 @@ module mqr_ahb_slave (
   input  logic        cfg_ack,
   input  logic [31:0] cfg_rdata,
   input  logic        cfg_error,
-  input  logic        records_ready
+  input  logic        records_ready,
+  output logic        control_halt,    // HALT of CONTROL
+  input  logic        main_halt        // the main domain's copy of HALT
 );
 
   import mqr_pkg::*;
@@ -36,21 +38,26 @@ module mqr_ahb_slave (
 
   logic ack_sync;
   logic ready_sync;
+  logic halted_sync;
 
   logic take;
   logic word_access;
   logic status_address;
   logic record_ok;
   logic status_ok;
+  logic control_address;
+  logic control_ok;
+  logic control_write;                // address phase of a CONTROL write
+  logic control_value;
 
   logic        access_write;  // address phase of the pending access
   logic [10:0] access_key;
   logic [2:0]  access_field;
 
   // SYNCHRONIZERS
-  // Neither synchronizer is reset by fab_rst_n. Both keep following the
-  // main side through a fab reset, so that the first access after release
-  // sees the true READY and acknowledge levels.
+  // None of these synchronizers is reset by fab_rst_n. They keep following
+  // the main side through a fab reset, so that the first access after
+  // release sees the true READY, HALTED and acknowledge levels.
   mqr_sync u_ack_sync (
     .clk   (fab_clk),
     .rst_n (1'b1),
@@ -65,12 +72,21 @@ module mqr_ahb_slave (
     .q     (ready_sync)
   );
 
+  mqr_sync u_halted_sync (
+    .clk   (fab_clk),
+    .rst_n (1'b1),
+    .d     (main_halt),
+    .q     (halted_sync)
+  );
+
   // ADDRESS DECODE
   assign take = HSEL && HREADY && (HTRANS == 2'b10 || HTRANS == 2'b11);
   assign word_access = (HSIZE == 3'd2) && (HADDR[1:0] == 2'd0);
   assign status_address = (HADDR == 17'h10000);
   assign record_ok = !HADDR[16] && word_access && ready_sync && !(HWRITE && (HADDR[4:2] == FLD_WORKING_BID || HADDR[4:2] == FLD_WORKING_ASK));
   assign status_ok = status_address && word_access && !HWRITE;
+  assign control_address = (HADDR == 17'h10004);
+  assign control_ok = control_address && word_access;
 
   // TRANSFER CONTROL
   always_ff @(posedge fab_clk) begin
@@ -90,7 +106,9 @@ module mqr_ahb_slave (
               state <= PENDING;
               HREADYOUT <= 1'b0;
             end else if (status_ok) begin
-              HRDATA <= {31'd0, ready_sync};
+              HRDATA <= {30'd0, halted_sync, ready_sync};
+            end else if (control_ok) begin
+              HRDATA <= {31'd0, control_value};
             end else begin
               state <= ERROR;
               HREADYOUT <= 1'b0;
@@ -136,6 +154,23 @@ module mqr_ahb_slave (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // CONTROL REGISTER
+  // HALT takes HWDATA at the edge that ends the write's data phase. A read
+  // in that data phase gets the written bit forwarded, not the old HALT.
+  assign control_value = control_write ? HWDATA[0] : control_halt;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      control_write <= 1'b0;
+      control_halt <= 1'b1;
+    end else begin
+      control_write <= (state == IDLE) && take && control_ok && HWRITE;
+      if (control_write) begin
+        control_halt <= HWDATA[0];
+      end
     end
   end
 

@@ -17,6 +17,7 @@ module mqr_dispatch
   input  logic                           leg_valid,
   output logic                           leg_accept,
   input  logic [127:0]                   leg_beat,
+  input  logic                           leg_halted,         // taken at the port while halted
   input  logic                           fill_valid,
   output logic                           fill_accept,
   input  logic [SIZE_W+KEY_W:0]          fill_word,          // side, quantity, key
@@ -68,6 +69,7 @@ module mqr_dispatch
   output logic [KEY_W-1:0]               over_length_key,
   output logic [7:0]                     over_length_sequence,
   output logic [7:0]                     over_length_index,
+  output logic                           over_length_halted,
 
   // CLOCK GATE HOLD
   output logic [SLICES-1:0]              slice_active
@@ -83,6 +85,7 @@ module mqr_dispatch
   logic [7:0] sequence_current;
   logic [7:0] index_current;
   logic       index_over;                 // leg count of the open message passed 256
+  logic       message_halted;             // a leg of the open message was halted
   logic [8:0] alloc_row;
   logic [9:0] rows_used;
 
@@ -168,14 +171,26 @@ module mqr_dispatch
   // Table entries follow the sequence number, so a message also waits here
   // while the one sixteen before it still holds its entry.
   logic leg_normal_ok;
+  logic leg_cut;
+  logic leg_diverted;
+  logic leg_diverted_ok;
 
   assign leg_normal_ok = (leg_credits[leg_slice] != '0)
                       && leg_slot_ok
                       && (rows_used != 10'(RING_ROWS))
                       && ring_queue_ok[alloc_row[0]]
                       && (!leg_starts || !entry_valid[sequence_next[3:0]]);
-  assign leg_accept = leg_valid && (leg_over ? over_length_ok : leg_normal_ok);
-  assign leg_dispatch = leg_accept && !leg_over;
+
+  // Halted legs take the over-length path. A halted leg that opens a message
+  // still waits for its table entry, because a message without survivors
+  // can release its entry before an older frame has left. A message stays
+  // halted from its first halted leg to its end, so that a frame never
+  // skips legs whose ring rows were not taken.
+  assign leg_cut = leg_halted || (message_halted && !leg_starts);
+  assign leg_diverted = leg_over || leg_cut;
+  assign leg_diverted_ok = over_length_ok && (!leg_starts || !entry_valid[sequence_next[3:0]]);
+  assign leg_accept = leg_valid && (leg_diverted ? leg_diverted_ok : leg_normal_ok);
+  assign leg_dispatch = leg_accept && !leg_diverted;
 
   // FILL AND ACCESS ADMISSION
   logic cfg_accept;
@@ -205,6 +220,7 @@ module mqr_dispatch
       sequence_current <= '0;
       index_current <= '0;
       index_over <= 1'b0;
+      message_halted <= 1'b0;
       alloc_row <= '0;
     end else if (leg_accept) begin
       message_open <= !leg_last;
@@ -214,6 +230,7 @@ module mqr_dispatch
       end
       index_current <= leg_index + 8'd1;
       index_over <= leg_over || (leg_index == 8'(MAX_LEGS - 1));
+      message_halted <= leg_cut;
       if (leg_dispatch) begin
         alloc_row <= alloc_row + 9'd1;
       end
@@ -275,7 +292,7 @@ module mqr_dispatch
       event_open <= leg_accept && leg_starts;
       event_last <= leg_accept && leg_last;
       event_close_previous <= leg_accept && leg_first && message_open;
-      over_length_valid <= leg_accept && leg_over;
+      over_length_valid <= leg_accept && leg_diverted;
     end
   end
 
@@ -300,6 +317,7 @@ module mqr_dispatch
     over_length_key <= leg_beat[KEY_W-1:0];
     over_length_sequence <= leg_sequence;
     over_length_index <= leg_index;
+    over_length_halted <= leg_cut;
     fil_key <= fill_word[KEY_W-1:2];
     fil_payload <= fill_word[SIZE_W+KEY_W:KEY_W];
     cfg_write <= acc_write;

@@ -178,10 +178,17 @@ module mqr_packer
     end
   end
 
+  // Only legs sent to a slice are counted. A message opened by a halted leg
+  // starts at 0, so a message of halted legs has nothing to wait for and is
+  // released like one without survivors.
+  // A drained entry stays valid until its frame has left, so its last flag
+  // is dropped when the drain ends. A drain that comes round to the entry
+  // again, behind fifteen messages without survivors, then waits for the
+  // next message instead of sending the held frame a second time.
   always_ff @(posedge gated_clk) begin
     for (int entry = 0; entry < OPEN_MESSAGES; entry++) begin
       if (event_open && (event_entry == 4'(entry))) begin
-        legs[entry] <= 9'd1;
+        legs[entry] <= 9'(event_leg);
         decided[entry] <= '0;
         survivors[entry] <= '0;
         last_seen[entry] <= event_last;
@@ -191,6 +198,8 @@ module mqr_packer
         end
         if ((event_last && (event_entry == 4'(entry))) || (event_close_previous && (event_entry - 4'd1 == 4'(entry)))) begin
           last_seen[entry] <= 1'b1;
+        end else if (drain_finish && (drain_entry == 4'(entry))) begin
+          last_seen[entry] <= 1'b0;
         end
         decided[entry] <= decided[entry] + 9'(decided_add[entry]);
         survivors[entry] <= survivors[entry] + 9'(survivors_add[entry]);

@@ -21,6 +21,7 @@ module mqr_reject_merge
   input  logic [KEY_W-1:0]              over_length_key,
   input  logic [7:0]                    over_length_sequence,
   input  logic [7:0]                    over_length_index,
+  input  logic                          over_length_halted,
   output logic                          over_length_ok,
 
   // STATUS SLOTS RELEASED
@@ -36,7 +37,7 @@ module mqr_reject_merge
   localparam int OVER_SOURCE = SLICES;
   localparam int ENTRY_W = 35;            // kind, key 9, side, quantity or reason and tag
   localparam int OVER_DEPTH = 2;
-  localparam int OVER_W = KEY_W + 16;
+  localparam int OVER_W = KEY_W + 17;    // halted, key, sequence, index
   localparam int SLOT_COUNT_W = $clog2(STATUS_SLOTS + 1);
 
   // CLOCK GATE
@@ -95,7 +96,7 @@ module mqr_reject_merge
     );
   end
 
-  // OVER-LENGTH FIFO
+  // OVER-LENGTH AND HALTED LEGS
   logic                                 over_pop;
   logic [OVER_W-1:0]                    over_head;
 
@@ -106,7 +107,7 @@ module mqr_reject_merge
     .clk       (gated_clk),
     .rst_n     (rst_n),
     .push      (over_length_valid),
-    .push_data ({over_length_key, over_length_sequence, over_length_index}),
+    .push_data ({over_length_halted, over_length_key, over_length_sequence, over_length_index}),
     .pop       (over_pop),
     .head_data (over_head),
     .count     (over_count)
@@ -192,10 +193,10 @@ module mqr_reject_merge
     if (load) begin
       rej_source <= grant;
       if (grant == 3'(OVER_SOURCE)) begin
-        word_type <= STS_OVER_LENGTH;
-        word_reason <= RSN_OVER_LENGTH;
+        word_type <= over_head[OVER_W-1] ? STS_HALTED : STS_OVER_LENGTH;
+        word_reason <= over_head[OVER_W-1] ? 3'd0 : RSN_OVER_LENGTH;
         word_side <= 1'b0;
-        word_key <= over_head[OVER_W-1:16];
+        word_key <= over_head[KEY_W+15:16];
         word_sequence <= over_head[15:8];
         word_index <= over_head[7:0];
         word_qty <= '0;

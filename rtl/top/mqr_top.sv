@@ -85,10 +85,26 @@ module mqr_top
     end
   end
 
+  // TRADING HALT
+  // The main copy of HALT is taken on the free-running clk and starts at 1
+  // with the main reset, so no leg is quoted before CONTROL has been written.
+  logic control_halt;
+  logic main_halt;
+
+  mqr_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_halt_sync (
+    .clk   (clk),
+    .rst_n (main_rst_n),
+    .d     (control_halt),
+    .q     (main_halt)
+  );
+
   // INGRESS
   logic         leg_in_valid;
   logic         leg_in_accept;
   logic [127:0] leg_in_beat;
+  logic         leg_in_halted;                      // HALT as the port took the leg
   logic         fill_in_valid;
   logic         fill_in_accept;
   logic [SIZE_W+KEY_W:0] fill_in_word;
@@ -96,17 +112,17 @@ module mqr_top
   logic leg_room;
 
   mqr_skid #(
-    .WIDTH (128)
+    .WIDTH (129)
   ) u_leg_ingress (
     .clk       (clk),
     .rst_n     (main_rst_n),
     .open      (records_ready && leg_room),
     .in_valid  (leg_valid),
     .in_ready  (leg_ready),
-    .in_data   (leg_data),
+    .in_data   ({main_halt, leg_data}),
     .out_valid (leg_in_valid),
     .out_ready (leg_in_accept),
-    .out_data  (leg_in_beat)
+    .out_data  ({leg_in_halted, leg_in_beat})
   );
 
   mqr_skid #(
@@ -162,7 +178,9 @@ module mqr_top
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .cfg_error     (cfg_error),
-    .records_ready (records_ready)
+    .records_ready (records_ready),
+    .control_halt  (control_halt),
+    .main_halt     (main_halt)
   );
 
   mqr_cfg_bridge u_cfg_bridge (
@@ -208,6 +226,7 @@ module mqr_top
   logic [KEY_W-1:0]              over_length_key;
   logic [7:0]                    over_length_sequence;
   logic [7:0]                    over_length_index;
+  logic                          over_length_halted;
   logic                          over_length_ok;
   logic [SLICES-1:0]             slice_active;
   logic [SLICES-1:0][1:0]        slot_release;
@@ -242,6 +261,7 @@ module mqr_top
     .leg_valid            (leg_in_valid),
     .leg_accept           (leg_in_accept),
     .leg_beat             (leg_in_beat),
+    .leg_halted           (leg_in_halted),
     .fill_valid           (fill_in_valid),
     .fill_accept          (fill_in_accept),
     .fill_word            (fill_in_word),
@@ -281,6 +301,7 @@ module mqr_top
     .over_length_key      (over_length_key),
     .over_length_sequence (over_length_sequence),
     .over_length_index    (over_length_index),
+    .over_length_halted   (over_length_halted),
     .slice_active         (slice_active)
   );
 
@@ -669,6 +690,7 @@ module mqr_top
     .over_length_key      (over_length_key),
     .over_length_sequence (over_length_sequence),
     .over_length_index    (over_length_index),
+    .over_length_halted   (over_length_halted),
     .over_length_ok       (over_length_ok),
     .slot_release         (slot_release),
     .rej_valid            (rej_valid),
