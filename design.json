@@ -58,7 +58,7 @@
       "+test=idle +seed=1",
       "+test=spec_cases +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2 +halts=1"
     ]
   },
   "spec": "doc/interface.rst",

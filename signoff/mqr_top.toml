@@ -79,6 +79,11 @@ from = ["records_ready", "u_ahb_slave.cfg_req", "u_cfg_bridge.cfg_ack"]
 reason = "the three handshake bits between clk and fab_clk: READY into fab_clk, the request into clk and the acknowledge back, each through mqr_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.control_halt", "u_halt_sync.stage2"]
+reason = "CONTROL.HALT into clk through mqr_sync (the main copy that judges legs), and that copy back into fab_clk through mqr_sync for STATUS.HALTED; each is one level bit"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.cfg_write", "u_ahb_slave.cfg_wdata", "u_ahb_slave.cfg_key", "u_ahb_slave.cfg_field"]
 to = ["u_cfg_bridge.acc_write", "u_cfg_bridge.acc_wdata", "u_cfg_bridge.acc_key", "u_cfg_bridge.acc_field"]
@@ -90,3 +95,10 @@ from = ["u_cfg_bridge.cfg_error", "u_cfg_bridge.cfg_rdata"]
 to = ["u_ahb_slave.HREADYOUT", "u_ahb_slave.HRESP", "u_ahb_slave.state", "u_ahb_slave.HRDATA"]
 reason = "response held in clk flops while cfg_ack is high, taken in fab_clk only once the synchronized acknowledge is seen"
 
+
+# HALT BOUND
+# The latest clk edge after a CONTROL write's data phase at which the bench
+# saw a leg accepted unhalted; the specification allows three.
+[[goal]]
+figure = "bench_halt_bound_cycles"
+max = 3
