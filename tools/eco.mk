@@ -1,11 +1,23 @@
-# Functional ECO on the routed top, on the variables of tools.mk, flow_top.mk
+# Functional ECO on a routed top, on the variables of tools.mk, flow_top.mk
 # and flow_top_back.mk, which the root Makefile includes ahead of this file.
-# The start is release 1.0's routed database, which no stage here writes.
-ECO_BUILD := build/mqr_top_eco
-ECO_SOURCE := build/eco
-ECO_RTL_PATCH ?= eco/rtl.patch
-ECO_TB_PATCH ?= eco/tb.patch
-ECO_START := $(TOP_BUILD)/final.def
+# The start is a routed top's build folder (its synthesized and routed
+# netlists and its routed database), which no stage here writes, and the
+# change comes as patches of rtl/ and of the bench; all three are named on
+# make's command line:
+#   make eco ECO_START_DIR=... ECO_RTL_PATCH=... ECO_TB_PATCH=...
+ECO_BUILD ?= build/eco_top
+ECO_SOURCE ?= build/eco_source
+ECO_START_DIR ?=
+ECO_RTL_PATCH ?=
+ECO_TB_PATCH ?=
+ECO_START := $(ECO_START_DIR)/final.def
+
+# Any ECO target without its start or patches stops before it runs.
+ifneq ($(filter eco eco-%,$(MAKECMDGOALS)),)
+ifeq ($(and $(ECO_START_DIR),$(ECO_RTL_PATCH),$(ECO_TB_PATCH)),)
+$(error an ECO needs ECO_START_DIR, ECO_RTL_PATCH and ECO_TB_PATCH)
+endif
+endif
 
 # The patched sources, listed as the top's are when the recipe runs.
 ECO_RTL = $(ECO_SOURCE)/rtl/mqr_pkg.sv $(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.sv)) \
@@ -13,7 +25,7 @@ ECO_RTL = $(ECO_SOURCE)/rtl/mqr_pkg.sv $(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*
   $(sort $(wildcard $(ECO_SOURCE)/rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/top/*.sv)))
 
 ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
-  ECO_START_DB=$(TOP_BUILD)/final.odb
+  ECO_START_DB=$(ECO_START_DIR)/final.odb
 
 # $(call eco_step,SCRIPT,LOG)
 define eco_step
@@ -55,9 +67,9 @@ $(ECO_BUILD)/synth.v: $(ECO_SOURCE)/rtl.patched $(TOP_SDC) $(SYNTH_SCRIPT) $(SLI
 
 # FUNCTIONAL PATCH
 # The changed registers' cones of the new netlist, as edits of the routed one.
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(TOP_BUILD)/synth.v $(ECO_START) $(SLICE_LIB_SLOW) eco/functional_patch.py
-	python3 eco/functional_patch.py --old $(TOP_BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
-	  --database $(TOP_BUILD)/final.v --libs "$(SLOW_LIBS) $(SLICE_LIB_SLOW)" --out $@ --report $(ECO_BUILD)/patch.rpt \
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_START_DIR)/synth.v $(ECO_START) $(SLICE_LIB_SLOW) eco/functional_patch.py
+	python3 eco/functional_patch.py --old $(ECO_START_DIR)/synth.v --new $(ECO_BUILD)/synth.v \
+	  --database $(ECO_START_DIR)/final.v --libs "$(SLOW_LIBS) $(SLICE_LIB_SLOW)" --out $@ --report $(ECO_BUILD)/patch.rpt \
 	  > $(ECO_BUILD)/patch.log 2>&1 || { tail -30 $(ECO_BUILD)/patch.log; rm -f $@; exit 1; }
 
 # EDIT, ROUTE AND GDS

@@ -72,38 +72,8 @@ $(VIEWS_TOP)/mqr_top_tt.lib $(VIEWS_TOP)/mqr_top_ff.lib: $(VIEWS_TOP)/mqr_top_%.
 $(VIEWS_TOP)/mqr_top_func.sdc $(VIEWS_TOP)/mqr_top_shift.sdc: $(VIEWS_TOP)/mqr_top_%.sdc: $(VIEWS_TOP_INPUTS)
 	$(call view_session,$(VIEWS_TOP_ENV),VIEW_MODE=$*,flow/mqr_top/views.tcl,$(VIEWS_TOP)/views_$*.log)
 
-# RELEASE 1.1 TOP
-# The ECO's top, beside release 1.0's, from the same view script.
-VIEWS_ECO := $(VIEWS)/mqr_top_1v1
-VIEWS_ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
-  TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(SLICE_LIB_TYPICAL)" VIEWS_DIR=$(VIEWS_ECO)
-VIEWS_ECO_INPUTS = $(call routed,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef \
-  $(SLICE_LIB_SLOW) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST)) flow/mqr_top/views.tcl $(TOP_COMMON)
-VIEWS_ECO_COPIES := $(foreach kind,odb def gds spef,$(VIEWS_ECO)/mqr_top.$(kind))
-
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def ;
-
-$(VIEWS_ECO)/mqr_top.odb: $(call routed,$(ECO_BUILD)/final.odb)
-$(VIEWS_ECO)/mqr_top.def: $(call routed,$(ECO_BUILD)/final.def)
-$(VIEWS_ECO)/mqr_top.gds: $(call routed,$(ECO_BUILD)/final.gds)
-$(VIEWS_ECO)/mqr_top.spef: $(call routed,$(ECO_BUILD)/final.spef)
-
-$(VIEWS_ECO_COPIES):
-	mkdir -p $(@D)
-	cp $< $@
-
-$(addprefix $(VIEWS_ECO)/mqr_top,_ss.lib .lef .v _pg.v) &: $(VIEWS_ECO_INPUTS)
-	$(call view_session,$(VIEWS_ECO_ENV),VIEW_CORNER=ss,flow/mqr_top/views.tcl,$(VIEWS_ECO)/views_ss.log)
-
-$(VIEWS_ECO)/mqr_top_tt.lib $(VIEWS_ECO)/mqr_top_ff.lib: $(VIEWS_ECO)/mqr_top_%.lib: $(VIEWS_ECO_INPUTS)
-	$(call view_session,$(VIEWS_ECO_ENV),VIEW_CORNER=$*,flow/mqr_top/views.tcl,$(VIEWS_ECO)/views_$*.log)
-
-$(VIEWS_ECO)/mqr_top_func.sdc $(VIEWS_ECO)/mqr_top_shift.sdc: $(VIEWS_ECO)/mqr_top_%.sdc: $(VIEWS_ECO_INPUTS)
-	$(call view_session,$(VIEWS_ECO_ENV),VIEW_MODE=$*,flow/mqr_top/views.tcl,$(VIEWS_ECO)/views_$*.log)
-
 VIEWS_FILES := $(VIEWS_COPIES) $(foreach level,risk_slice mqr_top,$(addprefix $(VIEWS)/$(level)/$(level),\
-  .lef _ss.lib _tt.lib _ff.lib .v _pg.v _func.sdc _shift.sdc)) \
-  $(VIEWS_ECO_COPIES) $(addprefix $(VIEWS_ECO)/mqr_top,.lef _ss.lib _tt.lib _ff.lib .v _pg.v _func.sdc _shift.sdc)
+  .lef _ss.lib _tt.lib _ff.lib .v _pg.v _func.sdc _shift.sdc))
 
 .PHONY: views views-check views-check-bad
 views: $(VIEWS_FILES)
@@ -136,9 +106,8 @@ endef
 views-check: $(VIEWS_FILES)
 	@$(call check_views,$(VIEWS_SLICE_CHECK),risk_slice,$(VIEWS_SLICE),$(VIEWS)/check/risk_slice); slice=$$status; \
 	  $(call check_views,$(VIEWS_TOP_CHECK),mqr_top,$(VIEWS_TOP),$(VIEWS)/check/mqr_top); top=$$status; \
-	  $(call check_views,$(VIEWS_TOP_CHECK),mqr_top,$(VIEWS_ECO),$(VIEWS)/check/mqr_top_1v1); eco=$$status; \
-	  echo "views of risk_slice: exit $$slice, of mqr_top: exit $$top, of mqr_top 1.1: exit $$eco"; \
-	  [ $$slice -eq 0 ] && [ $$top -eq 0 ] && [ $$eco -eq 0 ]
+	  echo "views of risk_slice: exit $$slice, of mqr_top: exit $$top"; \
+	  [ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 # BAD CASES
 # The slice's views with a pin taken off the abstract, a pin of the fast
