@@ -1,3 +1,5 @@
+source flow/common/spares.tcl
+
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -41,15 +43,65 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# Unconstrained endpoints, ports without delays and unclocked registers stop the step.
+# A pin of an instance whose net a tie cell drives is held constant: the
+# clock and data pins of spare flops and clock gates are. The constraint
+# checks pass such pins by, as sign-off does.
+proc held_constant {item} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.+)/([^/]+)$} $item -> inst_name pin_name]} {
+    return 0
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Unconstrained endpoints, ports without delays and unclocked registers stop
+# the step, except pins held constant, which are counted and passed by.
 proc check_constraints {name} {
   set report $::reports/$name.check_setup.rpt
   check_setup -verbose > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {$text ne ""} {
-    puts $text
+  set section ""
+  set items -1
+  set constant 0
+  set found {}
+  foreach line [concat $lines [list "Warning: There are 0 ends."]] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> next]} {
+      # A finding that lists no pin stops the step as it stands.
+      if {$items == 0} {
+        lappend found $section
+      }
+      set section $next
+      set items 0
+      continue
+    }
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    incr items
+    if {[string match "  *" $line] && [held_constant [string trim $line]]} {
+      incr constant
+      continue
+    }
+    lappend found "$section: [string trim $line]"
+  }
+  puts "constraint check: $constant pins held constant passed by"
+  if {[llength $found]} {
+    puts [join [lrange $found 0 19] \n]
     error "check_setup found gaps in the constraints, see $report"
   }
 }
@@ -61,6 +113,7 @@ proc load_stage {name} {
 }
 
 proc save_stage {name} {
+  check_spares $name
   write_db $::results/$name.odb
 }
 

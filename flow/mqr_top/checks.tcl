@@ -11,12 +11,17 @@ proc check_constraints_with_tree {name} {
   set block [ord::get_db_block]
   set section ""
   set unread {}
+  set constant 0
   set found {}
   foreach line $lines {
     if {[regexp {^Warning: There (?:is|are) \d+ (.+)\.$} $line -> section] || [string trim $line] eq ""} {
       continue
     }
     set item [string trim $line]
+    if {[string match "  *" $line] && [held_constant $item]} {
+      incr constant
+      continue
+    }
     if {$section in {"unconstrained endpoint" "unconstrained endpoints"} && [string match "  *" $line]} {
       set bterm [$block findBTerm $item]
       if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} {
@@ -26,7 +31,7 @@ proc check_constraints_with_tree {name} {
     }
     lappend found "$section: $item"
   }
-  puts "input ports that nothing reads: [llength $unread]"
+  puts "input ports that nothing reads: [llength $unread]; pins held constant: $constant"
   if {[llength $found]} {
     puts [join [lrange $found 0 19] \n]
     error "check_setup found gaps in the constraints, see $report"

@@ -56,3 +56,31 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* D
 # are wired in the netlist.
 set scan_chains {clk {0 1 2 3 4} fab_clk {5}}
 set scan_band_height 10.0               ;# um, rows of the chain order
+
+# SPARE CELLS
+# Islands of 16 RVT cells for metal-only changes (flow/common/spares.tcl),
+# with the design's clock gate as the sixteenth cell. Three staggered rows,
+# 32 um pitch, over the logic band north of the slices; two staggered
+# columns over the east strip beside the ring buffers; one more island each
+# at the AHB slave, the dispatcher, the packer and the reject merge. None in
+# the channels between slices or in a macro halo. On release 1.1's
+# placement no register is more than 23 um from an island; 57 islands hold
+# 3.5% of the top's cell area (Plan of pahang-mqr, section Spare cells).
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_extra {icg ICGx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_reach 30.0                     ;# um, Manhattan, register to island
+set spare_islands {}
+for {set x 20} {$x < 470} {incr x 32} {
+  lappend spare_islands $x 226 $x 283
+  if {$x + 16 < 470} {
+    lappend spare_islands [expr {$x + 16}] 254
+  }
+}
+foreach y {76 106 136 166 196} {
+  lappend spare_islands 448 $y
+}
+foreach y {91 121 151 181} {
+  lappend spare_islands 464 $y
+}
+lappend spare_islands 236 288 146 240 306 242 174 242

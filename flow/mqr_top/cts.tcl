@@ -160,7 +160,7 @@ proc behind_gate {net} {
 }
 
 set feeds {}
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     set driver [[[$inst findITerm CLK] getNet] getFirstOutput]

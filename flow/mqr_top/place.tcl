@@ -7,6 +7,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
+# SPARE ISLANDS
+# Made here, after global placement, and legalized with the design below.
+insert_spare_islands $spare_islands
+
 # PORT BUFFERS
 # A port that buffer_ports passes by gets its buffer by hand, on a net of
 # its own between port and buffer. insert_buffer -net would leave an output
@@ -54,6 +58,7 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+fix_spare_islands
 
 # TIMING REPAIR
 estimate_parasitics -placement
@@ -62,6 +67,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_port_buffers
+check_spare_reach 6_place
 
 # REPORTS
 estimate_parasitics -placement

@@ -117,8 +117,9 @@ foreach {clock bits} $scan_chains {
   }
 }
 
+# Spare flops, tied and unloaded, join no chain until an ECO uses one.
 set scan_flops 0
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     error "plain flop [$inst getName] ($master) is left"
@@ -227,7 +228,7 @@ while {[llength $level]} {
 }
 set gates 0
 set slices 0
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master] || $master eq "risk_slice"} {
     if {![dict exists $reached [$inst getName]]} {

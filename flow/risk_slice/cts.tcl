@@ -44,7 +44,7 @@ set_propagated_clock [all_clocks]
 # hold, and the earlier edge saves about half of the hold buffers, while the
 # read path gains the same time.
 set leaf_buffers {}
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set leaf_buffers [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] 1
   }

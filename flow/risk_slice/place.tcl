@@ -7,6 +7,10 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# SPARE ISLANDS
+# Made here, after global placement, and legalized with the design below.
+insert_spare_islands $spare_islands
+
 # PORT BUFFERS
 buffer_ports -buffer_cell $port_buffer
 
@@ -16,6 +20,8 @@ repair_timing -setup -setup_margin 0
 
 # LEGALIZE
 detailed_placement
+fix_spare_islands
+check_spare_reach 6_place
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -77,6 +77,7 @@ if {$antennas} {
 # OUTPUTS
 # The database and DEF are written before extraction.
 check_supplies 1
+check_spares 10_route
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v

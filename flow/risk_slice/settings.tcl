@@ -59,3 +59,22 @@ set vt_flavours {RVT {_R$} LVT {_L$} SLVT {_SL$}}
 
 # Repair keeps to the cells that synthesis may use, with flops in RVT only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* DHL* DLL* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
+
+# SPARE CELLS
+# Islands of 16 RVT cells for metal-only changes (flow/common/spares.tcl):
+# the design's scan flop three times, as the slice has no clock gates. Four
+# columns of eight, 14 um and 24 um apart, over the logic between the banks
+# from the south end of the registers to the pins, with the outer columns
+# beside the banks' check pipeline: no register more than 19 um from an
+# island on release 1.1's placement, and 32 islands hold 2.1% of the
+# slice's cell area (Plan of pahang-mqr, section Spare cells).
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_extra {flop2 SDFHx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_reach 30.0                     ;# um, Manhattan, register to island
+set spare_islands {}
+foreach x {24 38 52 66} {
+  for {set row 0} {$row < 8} {incr row} {
+    lappend spare_islands $x [expr {36 + 24 * $row}]
+  }
+}

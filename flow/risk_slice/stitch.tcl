@@ -23,7 +23,8 @@ foreach port $scan_out_ports {
 
 set clock_net [[$block findBTerm clk] getNet]
 set flops {}
-foreach inst [$block getInsts] {
+# Spare flops, tied and unloaded, join no chain until an ECO uses one.
+foreach inst [design_insts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     error "plain flop [$inst getName] ($master) is left"
