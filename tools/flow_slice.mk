@@ -19,7 +19,7 @@ define slice_step
 	@$(SLICE_ENV) $(LAYPNR_RUN) $(1) > $(SLICE_BUILD)/$(2).log 2>&1 || { tail -40 $(SLICE_BUILD)/$(2).log; exit 1; }
 endef
 
-SLICE_COMMON := flow/common/stage.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
+SLICE_COMMON := flow/common/stage.tcl flow/common/spares.tcl $(SLICE_SDC) $(SLICE_SETTINGS)
 
 # SYNTHESIS
 $(SLICE_BUILD)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)

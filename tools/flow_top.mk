@@ -24,7 +24,7 @@ define top_step
 	@$(TOP_ENV) $(LAYPNR_RUN) $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -40 $(TOP_BUILD)/$(2).log; exit 1; }
 endef
 
-TOP_COMMON := flow/common/stage.tcl $(TOP_SDC) $(TOP_SETTINGS)
+TOP_COMMON := flow/common/stage.tcl flow/common/spares.tcl $(TOP_SDC) $(TOP_SETTINGS)
 
 # SYNTHESIS
 # risk_slice stays a black box, timed by the slice's slow view, so the top's
