@@ -392,9 +392,10 @@ set faults {}
 set flops 0
 set chain_cells {}
 set loops 0
+# Spare flops are tied and on no chain until an ECO uses one.
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {![regexp $target(plain_flops) $name]} {
+  if {![regexp $target(plain_flops) $name] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr flops

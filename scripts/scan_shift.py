@@ -28,7 +28,8 @@ def count_flops(path, module, pattern):
     flops = 0
     for line in match.group(1).splitlines():
         found = INSTANCE.match(line)
-        if found and re.match(pattern, found.group(1)):
+        # Spare flops are tied and on no chain until an ECO uses one.
+        if found and re.match(pattern, found.group(1)) and not found.group(2).lstrip("\\").startswith("spare_"):
             flops += 1
     return flops
 
