@@ -1,12 +1,12 @@
 # SPARE CELLS
 # Islands of spare cells for later metal-only changes (Plan of pahang-mqr,
-# section After release 1.1: the next base, with spare cells). Each island is
-# a TIELO and the level's cells, named spare_<island>_<cell>, every input of
-# every spare (clock and scan pins included) tied to the TIELO's output and
-# every output left without a net. They are made after global placement,
-# legalized with the design, then fixed; no later stage may resize, move or
-# remove one, and every stage from placement on holds them against the
-# inventory that placement writes.
+# section Release 2.0: spare cells). Each island is a TIELO and the level's
+# cells, named spare_<island>_<cell>. Every input of every spare, clock and
+# scan pins included, is on the island's tie net spare_<island>_tielo, and
+# every output is left without a net. The islands are made after global
+# placement, legalized with the design, then fixed. No later stage may
+# resize, move or remove one, and every stage from placement on holds them
+# against the inventory that placement writes.
 
 # Cells of an island, in the order laid out, as name and master. The level's
 # settings give spare_flops (the design's scan flop) and spare_extra (the
@@ -80,7 +80,7 @@ proc insert_spare_islands {centres} {
         error "spare cell $master_name is not loaded"
       }
     }
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_tielo]
     set row_index 0
     foreach row $rows {
       set width 0.0
@@ -119,7 +119,7 @@ proc insert_spare_islands {centres} {
     }
   }
   foreach net [$block getNets] {
-    if {[string match spare_*_tie [$net getName]]} {
+    if {[string match spare_*_tielo [$net getName]]} {
       set_dont_touch [get_nets [$net getName]]
     }
   }
@@ -199,13 +199,13 @@ proc check_spares {stage} {
       }
       set net [$iterm getNet]
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-      if {[$mterm getIoType] eq "INPUT" && $net_name ne "${island}_tie"} {
-        lappend faults "$name/[$mterm getName] is on '$net_name', not ${island}_tie"
+      if {[$mterm getIoType] eq "INPUT" && $net_name ne "${island}_tielo"} {
+        lappend faults "$name/[$mterm getName] is on '$net_name', not ${island}_tielo"
       }
       if {[$mterm getIoType] eq "OUTPUT"} {
         if {[string match *_tie $name]} {
-          if {$net_name ne "${island}_tie"} {
-            lappend faults "$name/[$mterm getName] is on '$net_name', not ${island}_tie"
+          if {$net_name ne "${island}_tielo"} {
+            lappend faults "$name/[$mterm getName] is on '$net_name', not ${island}_tielo"
           }
         } elseif {$net_name ne ""} {
           lappend faults "$name/[$mterm getName] drives $net_name"
