@@ -86,3 +86,11 @@ eco-picture: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def eco/picture.py
 	  PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_CHANGES=$(ECO_BUILD)/reports/2_route.changes.rpt \
 	  PICTURE_OUT=$(ECO_BUILD)/reports/eco_marked.png klayout -zz -r eco/picture.py
 	magick $(ECO_BUILD)/reports/eco_marked.png -resize 700x -colors 32 -strip PNG8:$(ECO_PICTURE)
+
+# SPARE PICTURES
+# Each level's routed layout with its spare cells marked in red.
+runs/%_spares.png: build/%/final.gds build/%/final.def build/%/spares.tsv eco/picture.py
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_GDS=build/$*/final.gds \
+	  PICTURE_DEF=build/$*/final.def PICTURE_CELLS=build/$*/spares.tsv \
+	  PICTURE_OUT=build/$*/reports/spares_marked.png klayout -zz -r eco/picture.py
+	magick build/$*/reports/spares_marked.png -resize 700x -colors 32 -strip PNG8:$@

@@ -1178,6 +1178,92 @@ the ECO's sign-off are set above those figures with room for the repair
 rounds: 800 cells added, 120 resized, 5 moved and 2,300 nets rerouted. The
 halt bound is a goal of three edges, the specification's.
 
+Release 2.0: spare cells
+------------------------
+
+Release 1.1 carries the trading halt as an ECO on release 1.0's layout, and
+neither level had a spare cell, so any later change would have needed a new
+base. Release 2.0 is that base. Its RTL is release 1.1's, with the halt
+folded into ``rtl/`` and the bench and model changes folded into ``tb/`` and
+``model/``, and both levels are rebuilt from RTL by the released scripts
+with islands of spare cells. The function does not change, and the ports,
+pins, pin order, outlines, port budgets and slice budgets stay release
+1.1's.
+
+Island contents. Each island holds 16 RVT cells, which cover the usual
+shapes of a late logic fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Slice
+     - Top
+   * - INVx2, BUFx2, NAND2x1, NOR2x1
+     - 2 each
+     - 2 each
+   * - AOI22x1, OAI22x1, AO22x1, XOR2x1
+     - 1 each
+     - 1 each
+   * - SDFHx1 (the design's scan flop)
+     - 3
+     - 2
+   * - ICGx1 (the design's clock gate)
+     - none
+     - 1
+   * - TIELOx1
+     - 1
+     - 1
+
+The slice has no clock gates, and a spare gate there could only be used
+with its scan enable on ``scan_en``, which the slice's shift-mode timing
+cannot pass, so the slice takes a third flop instead. The TIELO ties every
+spare input of its island, clock and scan pins included, and spare outputs
+stay unconnected. An island is 8.7 um of row in the slice (2.35 um2) and
+8.3 um at the top (2.25 um2), laid out as two rows of about 4.4 um.
+
+Count. Every register of a level must lie within 30 um (Manhattan) of an
+island, and the islands must hold at least 2% of the level's standard-cell
+area. At release 1.1 the slice's cells cover 3,531 um2 and the top's
+3,691 um2, so the area floor is 30 islands in the slice and 33 at the top.
+The distance rule sets more at the top, where the registers spread along
+the 470 um logic band and down the east strip.
+
+* Slice: four columns at x = 24, 38, 52 and 66 um, eight rows from
+  y = 36 um every 24 um up to the pins, 32 islands (2.1% of the cell area).
+  Within the grid no point is more than 7 + 12 = 19 um from an island. The
+  outer columns sit beside the banks' check pipeline.
+* Top: three staggered rows over the logic band north of the slices
+  (y = 226, 254 and 283 um, 32 um pitch, 44 islands), two staggered columns
+  over the east strip beside the ring buffers (x = 448 and 464 um, 9
+  islands), and one island each at the AHB slave, the dispatcher, the
+  packer and the reject merge, 57 islands (3.5% of the cell area). None
+  lies in a channel between slices or in a macro halo.
+
+On release 1.1's placement the farthest register is 18.8 um from an island
+in the slice and 22.8 um at the top, which leaves room for the registers
+that placement moves.
+
+Flow:
+
+* The islands are made after global placement, named
+  ``spare_<island>_<cell>``, legalized with the design by the first detailed
+  placement and then fixed. Combinational spares, ties and tie nets are
+  dont_touch. Spare flops and gates are not, because the tree builder stops
+  on a dont_touch register, but with clock pins tied they are the sink of
+  no tree.
+* Placement writes the inventory (``spares.tsv`` beside the databases), and
+  every later stage stops if a spare was resized, moved, removed, untied
+  or loaded. Placement also stops if a register lies beyond 30 um.
+* Stitching, the chain checks, the layout check, the shift simulation and
+  the tree's SRAM feed leave ``spare_*`` out. The constraint gap check
+  passes by pins that a tie cell holds constant, as sign-off does.
+* Spare flops are on no chain, so the chain lengths and the shift run do not
+  change. A flop that an ECO uses joins the chain of its domain then.
+* A check on each level's final DEF holds the inventory: every island
+  complete, every input tied, every output unloaded, every spare fixed in
+  place, and the distance rule.
+
 Open points
 -----------
 

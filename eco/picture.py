@@ -6,7 +6,8 @@ import pya
 
 gds_file = os.environ["PICTURE_GDS"]
 def_file = os.environ["PICTURE_DEF"]
-changes_file = os.environ["PICTURE_CHANGES"]
+changes_file = os.environ.get("PICTURE_CHANGES")
+cells_file = os.environ.get("PICTURE_CELLS")
 image_file = os.environ["PICTURE_OUT"]
 platform = os.environ["PLATFORM_DIR"]
 
@@ -16,17 +17,24 @@ def fail(message):
     sys.exit(1)
 
 
-# CELLS THE ECO ADDED
+# CELLS TO MARK
+# The cells that an ECO added, from its change report, or the cells named in
+# the first column of a list such as the spare inventory.
 added = set()
-section = None
-for line in open(changes_file):
-    heading = re.match(r"(added|resized|moved|removed) \d+$", line)
-    if heading:
-        section = heading.group(1)
-    elif section == "added" and line.startswith("  "):
-        added.add(line.strip())
+if cells_file:
+    for line in open(cells_file):
+        if line.strip() and not line.startswith("#"):
+            added.add(line.split()[0])
+else:
+    section = None
+    for line in open(changes_file):
+        heading = re.match(r"(added|resized|moved|removed) \d+$", line)
+        if heading:
+            section = heading.group(1)
+        elif section == "added" and line.startswith("  "):
+            added.add(line.strip())
 if not added:
-    fail(f"no added cells in {changes_file}")
+    fail(f"no cells to mark in {cells_file or changes_file}")
 
 # THEIR PLACES IN THE DEF
 places = []
@@ -44,10 +52,10 @@ for line in open(def_file):
         if match and match.group(1) in added:
             places.append((int(match.group(2)), int(match.group(3))))
 if units is None or len(places) != len(added):
-    fail(f"found {len(places)} of {len(added)} added cells in {def_file}")
+    fail(f"found {len(places)} of {len(added)} cells in {def_file}")
 
 # MARKERS
-# Each new cell gets a 3 um square on a layer of its own, so that a single
+# Each cell gets a 3 um square on a layer of its own, so that a single
 # cell shows at the scale of the whole die.
 view = pya.LayoutView()
 view.load_layout(gds_file)
@@ -79,4 +87,4 @@ view.insert_layer(view.end_layers(), markers)
 view.max_hier()
 view.zoom_fit()
 view.save_image(image_file, 2000, 1300)
-print(f"wrote {image_file}: {len(places)} added cells marked")
+print(f"wrote {image_file}: {len(places)} cells marked")
