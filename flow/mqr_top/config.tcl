@@ -13,13 +13,6 @@ set min_row_width 15.0                  ;# um, shorter row pieces get no taps
 set slice_grid_x 0.432
 set buffer_grid_y 0.048                 ;# fakeram pins on M4 tracks
 
-# PINS
-set west_ports {leg_* fill_* rej_*}
-set east_ports {mac_*}
-set north_ports {H* rst_n fab_clk fab_rst_n scan_*}   ;# clk is placed on its own
-set pin_layers {M4 M5}
-set pin_min_distance 0.192
-
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

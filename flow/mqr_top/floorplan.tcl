@@ -163,21 +163,14 @@ foreach slice $slices {
 }
 
 # PINS
-# Host links on the west edge level with the band, MAC egress on the east
-# edge level with the egress logic, AHB, clocks, resets and scan on the north.
-set band_bottom [expr {$slice_top + $macro_halo}]
+# Every signal pin stands exactly where release 1.1 has it, so that a new
+# base keeps the abstract that integration holds. The list was written from
+# release 1.1's routed top; that layout took the regions of release 1.0
+# (host links on the west edge level with the band, MAC egress on the east
+# edge level with the egress logic, AHB, clocks, resets and scan on the
+# north, the clock at the middle of the north edge).
 set band_top [expr {$die_height - $die_margin}]
-
-# The clock enters at the middle of the north edge, so that the tree reaches
-# the four slice gates and the east strip alike.
-lassign [track_grid [lindex $pin_layers 1]] track_offset track_pitch
-set clock_x [expr {$track_offset + round(($die_width / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
-place_pin -pin_name clk -layer [lindex $pin_layers 1] -location [list $clock_x $die_height] -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region "left:$band_bottom-$band_top"
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region "right:$die_margin-$slice_top"
-set_io_pin_constraint -pin_names [get_ports $north_ports] -region "top:*"
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance $pin_min_distance
+source flow/mqr_top/pins.tcl
 
 # SUMMARY
 set channels {}

@@ -1,0 +1,1 @@
+/^  PIN busy$/,/^  END busy$/s/LAYER M5 ;/LAYER M4 ;/

@@ -1,0 +1,1 @@
+/^MACRO /,/^END risk_slice$/d

@@ -1,0 +1,1 @@
+/^  PIN cfg_req_bank$/,/^  END cfg_req_bank$/d
