@@ -53,7 +53,7 @@ $(TOP_EARLY)/synth.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
 
 # LAYOUT
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(SLICE_LEF) $(SLICE_LIB_SLOW) flow/mqr_top/floorplan.tcl \
-  flow/common/floorplan.tcl $(TOP_COMMON)
+  flow/common/floorplan.tcl flow/mqr_top/pins.tcl $(TOP_COMMON)
 	$(call top_step,flow/mqr_top/floorplan.tcl,2_floorplan)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/mqr_top/pdn.tcl flow/common/power.tcl $(TOP_COMMON)
