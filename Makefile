@@ -13,6 +13,11 @@ include tools/own_checks.mk
 include tools/eco.mk
 include tools/views.mk
 include mk/model.mk
+include mk/spares.mk
+
+# The spare inventory of both levels is one of the own checks.
+OWN_CHECKS += own-spares
+own-checks-bad: own-spares-bad
 
 .PHONY: ci ci-signoff signoff signoff-slice signoff-top top-layout clean drc-windows eco-frozen-except
 

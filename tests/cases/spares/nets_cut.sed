@@ -1,0 +1,2 @@
+# Cuts the DEF off where its NETS section starts.
+/^NETS /,$d
