@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source eco/spares.tcl
 source $::env(FLOW_SETTINGS)
 
 read_libraries
@@ -43,6 +44,16 @@ foreach net [$block getNets] {
 # FUNCTIONAL PATCH
 source $results/patch.tcl
 puts "patch: [llength $eco_new_cells] cells added, [llength $eco_clocked] registers to clock"
+
+# SPARES
+# The change uses none, and the start's inventory holds. A patch that names
+# a spare as a removed register stops here: the generator leaves them out.
+write_eco_inventory {}
+foreach name $eco_removed_registers {
+  if {[string match spare_* $name]} {
+    error "patch removes spare $name"
+  }
+}
 
 # REMOVED REGISTERS
 # A register that the new netlist lacks leaves the scan chain: the flop or
@@ -96,7 +107,8 @@ while {[llength $queue]} {
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]] || ![string match CORE* [$master getType]]} {
+  if {[$master isBlock] || [string match ICG* [$master getName]] || ![string match CORE* [$master getType]] ||
+      [is_spare $inst]} {
     continue
   }
   if {[string match SDF* [$master getName]] && [$inst getName] ni $removed_registers} {
@@ -245,7 +257,7 @@ proc clock_root {net} {
 }
 
 set leaves [dict create]
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $new_cells $inst] >= 0} {
     continue
   }
@@ -342,7 +354,7 @@ foreach net [$block getNets] {
 
 set scan_flops [dict create]
 set chained [dict create]
-foreach inst [$block getInsts] {
+foreach inst [design_insts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     dict set scan_flops $inst [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
     if {[lsearch -exact $new_cells $inst] < 0} {
@@ -412,4 +424,4 @@ close $channel
 set end_count [llength [$block getInsts]]
 puts "cells: $start_count at the start without fill, $end_count now, $swept swept, [llength $new_cells] added"
 puts "nets touched: [llength $touched]"
-save_stage 1_edit
+save_eco_stage 1_edit

@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/common/power.tcl
 source flow/mqr_top/checks.tcl
+source eco/spares.tcl
 source $::env(FLOW_SETTINGS)
 
 # CORNERS
@@ -242,10 +243,10 @@ puts [format "against the release: %d cells added, %d resized, %d moved, %d remo
 # OUTPUTS
 check_supplies 1
 if {$violations} {
-  save_stage 2_route
+  save_eco_stage 2_route
   error "$violations router violations, see $reports/2_route.drc.rpt"
 }
-save_stage 2_route
+save_eco_stage 2_route
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog $results/final.v
