@@ -1,8 +1,8 @@
-array set option {-blackboxes {} -threads 4 -effort medium -clock_gating 0}
+array set option {-blackboxes {} -threads 4 -effort medium -clock_gating 0 -allowed {}}
 array set option $argv
 foreach key {-top -files -sdc -out -libs -lefs} {
   if {![info exists option($key)]} {
-    puts stderr "usage: synth.tcl -top T -files F.. -sdc S -out DIR -libs L.. -lefs L.. \[-blackboxes M..\] \[-threads N\] \[-effort E\] \[-clock_gating 0|1\]"
+    puts stderr "usage: synth.tcl -top T -files F.. -sdc S -out DIR -libs L.. -lefs L.. \[-blackboxes M..\] \[-threads N\] \[-effort E\] \[-clock_gating 0|1\] \[-allowed CELLS..\]"
     exit 2
   }
 }
@@ -30,6 +30,24 @@ if {$option(-clock_gating)} {
   set_dont_use {ICG*}
 }
 set_dont_use {DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
+
+# A change for spare cells maps onto their masters alone. Macros and the
+# slice's view are not the kit's cells and stay free.
+if {[llength $option(-allowed)]} {
+  foreach name $option(-allowed) {
+    if {![llength [get_lib_cells -quiet $name]]} {
+      puts stderr "synth.tcl: no library cell $name"
+      exit 2
+    }
+  }
+  set barred {}
+  foreach cell [get_lib_cells *_ASAP7_75t_*] {
+    if {[get_name $cell] ni $option(-allowed)} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+}
 
 # DESIGN
 set boxes {}
