@@ -1,12 +1,44 @@
 set check idle_power
 source [file join [file dirname [info script]] flat_design.tcl]
 
-foreach name {IDLE_ACTIVITY WORKLOAD_ACTIVITY ACTIVITY_SCOPE} {
+foreach name {IDLE_ACTIVITY WORKLOAD_ACTIVITY WORKLOAD_FROM_NS WORKLOAD_TO_NS ACTIVITY_SCOPE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
 set limit [expr {[info exists ::env(IDLE_MAX_PCT)] ? $::env(IDLE_MAX_PCT) : 15.0}]
+
+# WORKLOAD WINDOW
+# The workload's activity must span the bench's traffic window exactly. A
+# file of the whole run, bring-up and drain included, would dilute the figure.
+proc saif_ns {file} {
+  if {![file readable $file]} {
+    fail "$file not found"
+  }
+  set channel [open $file]
+  set head [read $channel 4000]
+  close $channel
+  if {![regexp {\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)} $head -> count unit]
+      || ![regexp {\(DURATION\s+(\d+)\)} $head -> duration]} {
+    fail "no TIMESCALE or DURATION in the header of $file"
+  }
+  return [expr {$duration * $count * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
+}
+foreach name {WORKLOAD_FROM_NS WORKLOAD_TO_NS} {
+  if {![string is double -strict $::env($name)]} {
+    fail "$name is '$::env($name)', not a time"
+  }
+}
+set window [expr {$::env(WORKLOAD_TO_NS) - $::env(WORKLOAD_FROM_NS)}]
+if {$window <= 0.0} {
+  fail "the window from $::env(WORKLOAD_FROM_NS) to $::env(WORKLOAD_TO_NS) ns is empty"
+}
+set recorded [saif_ns $::env(WORKLOAD_ACTIVITY)]
+if {abs($recorded - $window) > 0.002} {
+  fail [format "workload activity covers %.3f ns, not the window of %.3f ns" $recorded $window]
+}
+puts [format "FIGURE workload_from_ns %.3f" $::env(WORKLOAD_FROM_NS)]
+puts [format "FIGURE workload_to_ns %.3f" $::env(WORKLOAD_TO_NS)]
 
 # Standard-cell power in mW, the total less macros and pads
 proc cell_power {run file} {

@@ -102,3 +102,13 @@ reason = "response held in clk flops while cfg_ack is high, taken in fab_clk onl
 [[goal]]
 figure = "bench_halt_bound_cycles"
 max = 3
+
+# POWER WINDOW
+# The workload's power is taken over its traffic window alone, from the first
+# leg taken to the last status word or MAC beat out, as the bench prints both
+# ends in its workload run (traffic_start_ns, traffic_end_ns). Bring-up, the
+# wait after the CONTROL write and the drain would dilute the sustained figure
+# that the idle power limit divides by.
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

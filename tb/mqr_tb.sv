@@ -192,6 +192,8 @@ module mqr_tb;
   longint mac_first = 0;
   longint legs_taken = 0;
   longint quiet_cycles = 0;
+  real first_leg_ns = -1;  // traffic window of the workload run
+  real last_out_ns = -1;
 
   // HEADER TIMING
   typedef struct packed {
@@ -400,6 +402,7 @@ module mqr_tb;
       taken = model.leg_in(leg_data, now, cycle, leg_timed, leg_extra, halt, halt_window,
                            (halt_write_edges > 0) ? halt_write_edges : -1);
       legs_taken++;
+      if (first_leg_ns < 0) first_leg_ns = now;
       if (taken.halted == 1) begin
         halted_taken++;
         halted_now = 1;
@@ -429,6 +432,7 @@ module mqr_tb;
       if (mac_valid === 1'b1 && mac_ready) model.beat_out(mac_data, mac_sop, mac_eop, now, mac_first);
       if (mac_valid === 1'b1 && mac_ready && mac_sop === 1'b1) header_seen(int'(mac_data[95:88]), mac_first);
       mac_waiting = mac_valid === 1'b1 && !mac_ready;
+      if ((rej_valid === 1'b1 && rej_ready) || (mac_valid === 1'b1 && mac_ready)) last_out_ns = now;
     end else begin
       rej_waiting = 0;
       mac_waiting = 0;
@@ -1215,6 +1219,10 @@ module mqr_tb;
       feed_limits();
       feed_fills(12, 4);
       feed_messages(legs_total, 16, 64, 33, 3);
+      begin
+        while (first_leg_ns < 0) @(posedge clk);
+        $display("FIGURE traffic_start_ns %0.3f", first_leg_ns);
+      end
     join_none
     clk_wait(warm);
     legs_start = legs_taken;
@@ -1229,6 +1237,11 @@ module mqr_tb;
     loading = 0;
     feeding = 0;
     drain();
+
+    // The power figures take the workload's activity from the first leg taken to the last word or beat out.
+    $display("FIGURE traffic_end_ns %0.3f", last_out_ns);
+    if (first_leg_ns < 0 || last_out_ns <= first_leg_ns)
+      mismatch("traffic window", "a leg taken before the last output", $sformatf("%0.3f to %0.3f ns", first_leg_ns, last_out_ns));
   endtask
 
   // LATENCY
