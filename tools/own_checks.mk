@@ -171,7 +171,11 @@ own-slvt:
 # IDLE POWER
 # The bench's idle run is simulated twice on the netlists: the first finds
 # where the idle window starts, the second records activity from there on.
-# The workload's activity covers its whole run, as sign-off's power does.
+# The workload is simulated twice as well. The first run is judged and prints
+# its traffic window, from the first leg taken to the last status word or MAC
+# beat out. The second records activity from the window's start and is
+# stopped by the simulator's time-out at its end, so bring-up, the wait after
+# the CONTROL write and the drain are left out, as in sign-off's power.
 # The simulator escapes $ and . in instance names, which OpenSTA's SAIF
 # reader would keep as part of the name, so the backslashes are taken out.
 OWN_BENCH_SIM = $(OWN_NETLIST_SIM) $(OWN_SLICE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_BENCH) \
@@ -191,31 +195,51 @@ define own_activity
 	@sed '$(OWN_SAIF_NAMES)' $(OWN_DIR)/$(1)_idle.raw.saif > $(OWN_DIR)/$(1)_idle.saif
 endef
 
-# The workload run takes about a quarter of an hour on the netlists, so its
+# $(call own_traffic_window,LOG): the window's ends as printed (start, end, in
+# ns) and in simulator ticks (from, to), or a failure
+define own_traffic_window
+start=`sed -n 's/^FIGURE traffic_start_ns //p' $(1)`; end=`sed -n 's/^FIGURE traffic_end_ns //p' $(1)`; \
+  ticks=`awk -v start="$$start" -v end="$$end" -v number='^[0-9]+([.][0-9]+)?$$' \
+    'BEGIN { if (start !~ number || end !~ number || end + 0 <= start + 0) exit 1; printf "%.0f %.0f", start * 1000, end * 1000 }'` \
+  || { echo "workload run: no traffic window in $(1) (start '$$start', end '$$end')"; exit 1; }; \
+  from=$${ticks% *}; to=$${ticks#* }
+endef
+
+# The recording run takes about a quarter of an hour on the netlists, so the
 # activity is kept until a netlist or the bench changes.
 OWN_WORKLOAD_INPUTS = $(OWN_TOP_NETLIST) $(OWN_SLICE_NETLIST) $(OWN_BENCH) $(wildcard tb/models/*.sv)
+OWN_TRAFFIC := $(OWN_DIR)/workload_traffic
+OWN_WORKLOAD_ENV = WORKLOAD_ACTIVITY=$(OWN_TRAFFIC).saif WORKLOAD_FROM_NS=$$start WORKLOAD_TO_NS=$$end
 
-$(OWN_DIR)/workload.saif: own-cells
+$(OWN_TRAFFIC).saif: own-cells
 	@if [ -f $@ ] && [ -z "`find $(OWN_WORKLOAD_INPUTS) -newer $@`" ]; then echo "workload activity is up to date"; else \
-	  $(OWN_BENCH_SIM) +test=workload --activity $(OWN_DIR)/workload.raw.saif --activity-scope mqr_tb.dut \
-	    > $(OWN_DIR)/workload.sim.log 2>&1 || { tail -20 $(OWN_DIR)/workload.sim.log; exit 1; }; \
+	  rm -f $@; \
+	  $(OWN_BENCH_SIM) +test=workload > $(OWN_DIR)/workload.sim.log 2>&1 || { tail -20 $(OWN_DIR)/workload.sim.log; exit 1; }; \
 	  grep -q '^BENCH PASS$$' $(OWN_DIR)/workload.sim.log || { echo "workload run failed on the netlist"; exit 1; }; \
-	  sed '$(OWN_SAIF_NAMES)' $(OWN_DIR)/workload.raw.saif > $@; fi
+	  $(call own_traffic_window,$(OWN_DIR)/workload.sim.log); \
+	  $(OWN_BENCH_SIM) +test=workload --activity $(OWN_TRAFFIC).raw.saif --activity-scope mqr_tb.dut --activity-from $$from \
+	    -timeout $$to --status $(OWN_TRAFFIC).status --status-ended > $(OWN_TRAFFIC).sim.log 2>&1; \
+	  if [ "`sed -n 2p $(OWN_TRAFFIC).status`" != "timeout $$to" ] || grep -q '^MISMATCH' $(OWN_TRAFFIC).sim.log \
+	      || ! grep -qx "FIGURE traffic_start_ns $$start" $(OWN_TRAFFIC).sim.log; then \
+	    tail -20 $(OWN_TRAFFIC).sim.log; echo "workload run: the recording run did not follow the first to $$end ns"; exit 1; fi; \
+	  sed '$(OWN_SAIF_NAMES)' $(OWN_TRAFFIC).raw.saif > $@; fi
 
-.PHONY: $(OWN_DIR)/workload.saif
+.PHONY: $(OWN_TRAFFIC).saif
 
-own-idle-power: $(OWN_DIR)/workload.saif
+own-idle-power: $(OWN_TRAFFIC).saif
 	$(call own_activity,own,)
-	@IDLE_ACTIVITY=$(OWN_DIR)/own_idle.saif WORKLOAD_ACTIVITY=$(OWN_DIR)/workload.saif ACTIVITY_SCOPE=mqr_tb/dut \
+	@$(call own_traffic_window,$(OWN_DIR)/workload.sim.log); \
+	  IDLE_ACTIVITY=$(OWN_DIR)/own_idle.saif $(OWN_WORKLOAD_ENV) ACTIVITY_SCOPE=mqr_tb/dut \
 	  $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=tt TIMING_LIBS="$(OWN_LIBS_tt)" \
 	  sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(OWN_DIR)/idle_power.log 2>&1; \
 	  status=$$?; grep -E '$(OWN_SHOWN)' $(OWN_DIR)/idle_power.log; exit $$status
 
 # The same figure at the slow corner, for reference only: the limit is
 # judged at the typical corner.
-own-idle-power-ss: $(OWN_DIR)/workload.saif
+own-idle-power-ss: $(OWN_TRAFFIC).saif
 	$(call own_activity,own,)
-	@IDLE_ACTIVITY=$(OWN_DIR)/own_idle.saif WORKLOAD_ACTIVITY=$(OWN_DIR)/workload.saif ACTIVITY_SCOPE=mqr_tb/dut \
+	@$(call own_traffic_window,$(OWN_DIR)/workload.sim.log); \
+	  IDLE_ACTIVITY=$(OWN_DIR)/own_idle.saif $(OWN_WORKLOAD_ENV) ACTIVITY_SCOPE=mqr_tb/dut \
 	  $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=ss TIMING_LIBS="$(OWN_LIBS_ss)" \
 	  sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(OWN_DIR)/idle_power_ss.log 2>&1; \
 	  status=$$?; grep -E '$(OWN_SHOWN)' $(OWN_DIR)/idle_power_ss.log; exit $$status
@@ -229,9 +253,11 @@ own-ir-sum:
 # refuse both: with exit 1 where it measured a fault, 2 where it could not run.
 OWN_BAD := $(OWN_DIR)/bad
 
-.PHONY: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-budget
+.PHONY: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-window \
+  own-bad-budget
 
-own-checks-bad: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-budget
+own-checks-bad: own-bad-flat own-bad-reset-x own-bad-scan own-bad-targets own-bad-python own-bad-idle own-bad-window \
+  own-bad-budget
 	@echo "own checks: every bad case was refused"
 
 own-bad-flat:
@@ -307,10 +333,29 @@ own-bad-python:
 	  status=$$?; $(call own_expect,$(OWN_BAD)/ir_name.log,2,is the report of)
 
 # The idle run with every slice's root clock gate forced open.
-own-bad-idle: $(OWN_DIR)/workload.saif
+own-bad-idle: $(OWN_TRAFFIC).saif
 	@mkdir -p $(OWN_BAD)
 	$(call own_activity,bad/gates_open,$(OWN_CASES)/idle_gates_open.sv --top idle_gates_open)
-	@IDLE_ACTIVITY=$(OWN_DIR)/bad/gates_open_idle.saif WORKLOAD_ACTIVITY=$(OWN_DIR)/workload.saif \
+	@$(call own_traffic_window,$(OWN_DIR)/workload.sim.log); \
+	  IDLE_ACTIVITY=$(OWN_DIR)/bad/gates_open_idle.saif $(OWN_WORKLOAD_ENV) \
 	  ACTIVITY_SCOPE=mqr_tb/dut $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=tt TIMING_LIBS="$(OWN_LIBS_tt)" \
 	  sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl > $(OWN_BAD)/idle_power.log 2>&1; \
 	  status=$$?; $(call own_expect,$(OWN_BAD)/idle_power.log,1,idle .* of the workload)
+
+# The workload run's log without its end figure and with the two ends
+# swapped, and activity ten times as long as the window.
+own-bad-window: $(OWN_TRAFFIC).saif
+	@mkdir -p $(OWN_BAD)
+	@grep -v '^FIGURE traffic_end_ns ' $(OWN_DIR)/workload.sim.log > $(OWN_BAD)/workload_no_end.sim.log
+	@($(call own_traffic_window,$(OWN_BAD)/workload_no_end.sim.log)) > $(OWN_BAD)/window_no_end.log 2>&1; \
+	  status=$$?; $(call own_expect,$(OWN_BAD)/window_no_end.log,1,no traffic window)
+	@sed -e 's/^FIGURE traffic_start_ns /FIGURE traffic_first_ns /; s/^FIGURE traffic_end_ns /FIGURE traffic_start_ns /' \
+	  -e 's/^FIGURE traffic_first_ns /FIGURE traffic_end_ns /' $(OWN_DIR)/workload.sim.log > $(OWN_BAD)/workload_swapped.sim.log
+	@($(call own_traffic_window,$(OWN_BAD)/workload_swapped.sim.log)) > $(OWN_BAD)/window_swapped.log 2>&1; \
+	  status=$$?; $(call own_expect,$(OWN_BAD)/window_swapped.log,1,no traffic window)
+	@sed 's/^(DURATION \([0-9]*\))/(DURATION \10)/' $(OWN_TRAFFIC).saif > $(OWN_BAD)/workload_long.saif
+	@$(call own_traffic_window,$(OWN_DIR)/workload.sim.log); \
+	  IDLE_ACTIVITY=$(OWN_TRAFFIC).saif WORKLOAD_ACTIVITY=$(OWN_BAD)/workload_long.saif WORKLOAD_FROM_NS=$$start \
+	  WORKLOAD_TO_NS=$$end ACTIVITY_SCOPE=mqr_tb/dut $(OWN_FLAT_ENV) SDC=$(OWN_SDC) MODE=func CORNER=tt \
+	  TIMING_LIBS="$(OWN_LIBS_tt)" sta -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/idle_power.tcl \
+	  > $(OWN_BAD)/window_long.log 2>&1; status=$$?; $(call own_expect,$(OWN_BAD)/window_long.log,2,covers .* not the window)
