@@ -99,3 +99,11 @@ runs/%_spares.png: build/%/final.gds build/%/final.def build/%/spares.tsv eco/pi
 	  PICTURE_DEF=build/$*/final.def PICTURE_CELLS=build/$*/spares.tsv \
 	  PICTURE_OUT=build/$*/reports/spares_marked.png klayout -zz -r eco/picture.py
 	magick build/$*/reports/spares_marked.png -resize 700x -colors 32 -strip PNG8:$@
+
+# ISLAND TABLES
+# The integration notes include each level's island places, as the spare
+# inventory writes them from the final DEF.
+.PHONY: doc-spares
+doc-spares: own-spares
+	cp $(SPARE_DIR)/risk_slice_islands.rst doc/spares_risk_slice.rst
+	cp $(SPARE_DIR)/mqr_top_islands.rst doc/spares_mqr_top.rst

@@ -16,6 +16,86 @@ its level. The pin tables were read from *mqr_top, routed run 2*, whose pins
 the floorplan scripts place the same way in every build. What stays open is
 listed under Open items.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base. It carries release 1.1's function in its RTL
+and is rebuilt from RTL at both levels with islands of spare cells, so that
+the next functional fix can be a metal-only ECO (*Plan of pahang-mqr*,
+section Release 2.0: spare cells). For integration:
+
+* Unchanged: the function and register map of release 1.1, the ports, LEF
+  pins, pin order and outline of both levels, the port budgets, the slice
+  budgets, the clocks, the resets and the bring-up sequence. Release 1.1's
+  abstracts, built again from its commit, equal release 2.0's at both
+  levels (*Pins and outline, release 2.0 against release 1.1*). The top's
+  floorplan places every signal pin from a list taken from release 1.1's
+  routed top.
+* New: the netlists, Liberty models, DEF, GDS and SPEF of both levels,
+  written by ``make views`` under ``build/views/risk_slice/`` and
+  ``build/views/mqr_top/``. ``make views-check`` passes on both.
+* The netlists hold the spare cells. Every spare input is tied low by its
+  island's TIELO and every spare output is unconnected, so a netlist
+  simulation sees constants and no fan-out.
+* The scan chains and their lengths are unchanged, because no spare flop is
+  on a chain.
+
+Spare cells
+~~~~~~~~~~~
+
+Each island holds 16 RVT cells around a TIELOx1 (``spare_<island>_tie``)
+whose net, ``spare_<island>_tielo``, ties every spare input of the island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names
+     - Slice
+     - Top
+   * - INVx2, BUFx2
+     - ``inv0``, ``inv1``, ``buf0``, ``buf1``
+     - 2 each
+     - 2 each
+   * - NAND2x1, NOR2x1
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+     - 2 each
+     - 2 each
+   * - AOI22x1, OAI22x1, AO22x1, XOR2x1
+     - ``aoi22``, ``oai22``, ``ao22``, ``xor2``
+     - 1 each
+     - 1 each
+   * - SDFHx1
+     - ``flop0``, ``flop1``, ``flop2``
+     - 3
+     - 2
+   * - ICGx1
+     - ``icg``
+     - none
+     - 1
+
+The slice has 32 islands and the top 57. Every register of a level lies
+within 30 um (Manhattan) of an island, and the islands hold 2.1% of the
+slice's standard-cell area and 3.4% of the top's. Every spare is fixed, and
+combinational spares and ties are dont_touch.
+
+A metal-only change takes the nearest free spare of each new gate's
+function, moves its inputs from the tie net to the new nets and routes the
+touched nets on the existing layers. A spare flop that a change uses joins
+the scan chain of its clock domain, and its clock comes from a leaf of its
+domain's free-running tree. A spare clock gate at the top takes its scan
+enable from ``scan_en``, as the top's other gates do. The slice has no
+spare clock gate, because the slice's shift-mode timing cannot pass a gate
+held open by ``scan_en``.
+
+The islands' centres follow. The tables are written by
+``scripts/spare_inventory.py`` from each level's final DEF (``make
+doc-spares``).
+
+.. include:: spares_risk_slice.rst
+
+.. include:: spares_mqr_top.rst
+
 Release 1.1
 -----------
 

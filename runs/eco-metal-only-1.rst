@@ -185,6 +185,51 @@ own inventory. A functional ECO of the same change, run through ``make
 eco-route`` in a scratch folder from the same start, ended with all 912
 spares as placed at both stages, 0 cells added and 2 nets routed again.
 
+Repeat on the final top
+-----------------------
+
+The start above predates the top's pin fix (*Pins and outline, release 2.0
+against release 1.1*), after which the top was placed and routed again.
+The same commands ran once more on a copy of the final top, the one that
+release 2.0's sign-off judges (``final.def`` sha256 begins
+``a73b9a2451ab``), in an empty trial build folder.
+The patch was the same five cells, mapped onto the same islands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch cell
+     - Spare
+     - Distance (um, Manhattan)
+   * - ``eco_cell_9``
+     - ``spare_20_ao22``
+     - 14.97
+   * - ``eco_cell_7``
+     - ``spare_53_ao22``
+     - 26.85
+   * - ``eco_cell_5``
+     - ``spare_22_ao22``
+     - 27.32
+   * - ``eco_cell_3``
+     - ``spare_20_nand1``
+     - 17.33
+   * - ``eco_cell_1``
+     - ``spare_20_inv1``
+     - 10.23
+
+The route touched 20 nets and left no router violation, and the rule check
+around the change found none. The sign-off run of the trial configuration
+(``--only frozen,equiv,rtl,structure,placement,routing,slack``) passed all
+seven groups: frozen with 0 cells added, removed, resized or moved and 20
+nets rerouted, equivalence and the register proof against the trial RTL,
+setup slack +78.2 ps at SS and hold slack +9.3 ps at FF. The worst touched
+paths, from the stage's report at SS and FF::
+
+   _14981_       641.5  u_ahb_slave.HRDATA[0]$_DFFE_PP_/D  (setup, ps)
+   eco_net_2     641.5  u_ahb_slave.HRDATA[0]$_DFFE_PP_/D   79.0 (hold, ps)
+   net2448      1571.9  u_ahb_slave.HRDATA[0]$_DFFE_PP_/D   18.8  u_ahb_slave.cfg_wdata[0]$_DFFE_PP_/D
+   _11885_       794.8  u_halt_sync.stage1$_DFF_P_/D        69.9  u_ahb_slave.control_halt$_DFFE_PP_/D
+
 Misses and open points
 ----------------------
 
