@@ -1237,7 +1237,7 @@ the 470 um logic band and down the east strip.
   (y = 226, 254 and 283 um, 32 um pitch, 44 islands), two staggered columns
   over the east strip beside the ring buffers (x = 448 and 464 um, 9
   islands), and one island each at the AHB slave, the dispatcher, the
-  packer and the reject merge, 57 islands (3.5% of the cell area). None
+  packer and the reject merge, 57 islands (3.4% of the cell area). None
   lies in a channel between slices or in a macro halo.
 
 On release 1.1's placement the farthest register is 18.8 um from an island

@@ -58,7 +58,8 @@ set scan_band_height 10.0               ;# um, rows of the chain order
 # at the AHB slave, the dispatcher, the packer and the reject merge. None in
 # the channels between slices or in a macro halo. On release 1.1's
 # placement no register is more than 23 um from an island; 57 islands hold
-# 3.5% of the top's cell area (Plan of pahang-mqr, section Spare cells).
+# 3.4% of the top's cell area (Plan of pahang-mqr, section Release 2.0:
+# spare cells).
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_extra {icg ICGx1_ASAP7_75t_R}
 set spare_tie TIELOx1_ASAP7_75t_R

@@ -67,7 +67,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASR* D
 # from the south end of the registers to the pins, with the outer columns
 # beside the banks' check pipeline: no register more than 19 um from an
 # island on release 1.1's placement, and 32 islands hold 2.1% of the
-# slice's cell area (Plan of pahang-mqr, section Spare cells).
+# slice's cell area (Plan of pahang-mqr, section Release 2.0: spare
+# cells).
 set spare_flop SDFHx1_ASAP7_75t_R
 set spare_extra {flop2 SDFHx1_ASAP7_75t_R}
 set spare_tie TIELOx1_ASAP7_75t_R
