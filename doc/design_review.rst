@@ -6,8 +6,10 @@ concrete cases through it, and the faults that could be shown were fixed in the
 plan. DR-1 to DR-7 come from the review of the architecture plan (*Design review
 of the architecture plan*). DR-8 to DR-10 come from the review of the later
 changes to the specification, R2-1 to R2-4 from the review of the routed
-design, and ECO-1 to ECO-5 from the review of the trading halt of release
-1.1 (*Plan of pahang-mqr*, section Release 1.1: trading halt).
+design, ECO-1 to ECO-5 from the review of the trading halt of release 1.1
+(*Plan of pahang-mqr*, section Release 1.1: trading halt), and SP-1 to SP-4
+from the review of release 2.0's spare cells (section Release 2.0: spare
+cells).
 
 Each row names the run or check that covers the case. The runs are those of the
 top-level testbench (workload, latency, samekey, rejects, ahb, resets,
@@ -256,3 +258,43 @@ records and not here.
        reset run expects it.
      - resets (each reset alone and both together, halted and not, with an
        access in the first cycle after each)
+   * - SP-1
+     - An island's TIELO holds the spare flops' clock, data and scan pins.
+       The constraint gap check would stop on them as unclocked clock pins,
+       stitching on a flop not clocked by ``clk``, the chain checks on scan
+       flops on no chain, the tree's SRAM feed on the tie driver, and the
+       shift simulation would count 64 to 80 more flops than its chains.
+     - serious
+     - Stitching, the chain and layout checks, the shift check and the
+       tree's feed leave ``spare_*`` out, and the gap check passes by pins
+       that a tie cell holds constant.
+     - the first layouts of both levels with islands through every stage;
+       the spare inventory check on each final DEF (*Own checks, run 6*)
+   * - SP-2
+     - The patch generator traces every register's clock and stops on a
+       spare flop's tied clock; past that, every spare flop is listed as a
+       removed register and the edit stage's sweep deletes it.
+     - serious
+     - The ECO scripts leave ``spare_*`` out of registers, clock tracing
+       and the sweep. The metal-only stage takes its patch from the same
+       generator, with the islands' masters as its only cells.
+     - the metal-only trial on release 2.0's top, with a ``[frozen]`` check
+       that keeps the base layers (*Metal-only ECO, trial run 1*)
+   * - SP-3
+     - With release 1.1 folded into the RTL, ``make ci`` would patch sources
+       that already hold the patch, and ``make signoff`` would build the ECO
+       on a start that is release 2.0's top.
+     - serious
+     - CI and ``make signoff`` build and sign off release 2.0 through
+       ``signoff/mqr_top.toml``; the patches and the ECO variant left the
+       head and rebuild from release 1.1's commit; the ECO steps take a
+       named start and patch.
+     - CI on the landing that folds the patches
+   * - SP-4
+     - A spare clock gate in the slice could only be used with its scan
+       enable on ``scan_en``, and the slice's shift-mode timing stops on a
+       gate held open by case analysis.
+     - minor
+     - Slice islands carry a third scan flop in place of the gate; top
+       islands keep the gate.
+     - the spare inventory check, which holds each level's island contents

@@ -257,3 +257,43 @@ the standard-cell area, or the utilization where only that was recorded.
      - as the runs above
      - 0, drc passed
      - 3,531 / 3,723 um2 of cells
+   * - :doc:`pins-2v0-1v1`
+     - release 1.1's abstracts rebuilt from its commit against release 2.0's: the slice equal; the first top moved 352 pins along their edges, the top placed from release 1.1's pin list equal
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - unchanged outlines
+   * - :doc:`risk_slice-signoff-7`
+     - release 2.0's slice with 32 spare islands, SIGNOFF PASS, figures recorded; with the release bars, SIGNOFF PASS, 29 checks, record 27 of 27
+     - +70.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0, drc passed
+     - 3,605 um2 of cells, 75.1 of them spares
+   * - :doc:`mqr_top-signoff-6`
+     - release 2.0's top with 57 spare islands and release 1.1's pins, SIGNOFF PASS with the slice's report, figures recorded
+     - +78.2 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0, drc passed
+     - 3,749 um2 of cells, 128.0 of them spares
+   * - :doc:`own-checks-6`
+     - every own check on release 2.0 passes, the spare inventory among them; idle 3.27% over the workload's traffic window (release 1.1: 3.48%)
+     - no negative flat slack
+     - 0
+     - boundary hold >= 39.4 at FF
+     - not applicable
+     - not applicable
+     - unchanged
+   * - :doc:`eco-metal-only-1`
+     - metal-only ECO trial on release 2.0's top (STATUS.READY inverted): five spares, 20 nets rerouted, frozen with base layers and equivalence against the trial RTL pass; repeated on the final top
+     - +78.2 (sign-off, trial)
+     - 0
+     - +9.3 (sign-off, trial)
+     - not applicable
+     - 0 router violations
+     - no cell added
