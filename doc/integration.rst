@@ -10,11 +10,12 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed and signed off. The layouts are those of *mqr_top,
-sign-off run 5* and *risk_slice, sign-off run 6*, each with SIGNOFF PASS at
-its level. The pin tables were read from *mqr_top, routed run 2*, whose pins
-the floorplan scripts place the same way in every build. What stays open is
-listed under Open items.
+Both levels are routed and signed off. The layouts of release 2.0 are those
+of *mqr_top, sign-off run 6* and *risk_slice, sign-off run 7*, each with
+SIGNOFF PASS at its level. The pin tables were read from *mqr_top, routed
+run 2*. Its pins are those of releases 1.0 and 1.1, and release 2.0's top
+places every pin from release 1.1's list, so the tables hold for all three.
+What stays open is listed under Open items.
 
 Release 2.0
 -----------
