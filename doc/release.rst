@@ -1,6 +1,153 @@
 Releases of pahang-mqr
 ======================
 
+Release 2.0
+-----------
+
+Release 2.0 is the next base. Release 1.1 carried the trading halt as an
+ECO on release 1.0's layout, and neither level had a spare cell, so any
+change after the base layers were fixed would have needed a new base.
+Release 2.0 folds release 1.1's signed-off function into ``rtl/``, ``tb/``
+and ``model/`` and rebuilds both levels from RTL by the released scripts
+with islands of spare cells, so that the next functional fix can be a
+metal-only ECO (*Plan of pahang-mqr*, section Release 2.0: spare cells).
+The function does not change.
+
+What changed:
+
+* RTL, bench and model: release 1.1's patches folded in; the RTL equals the
+  locked release 1.1 RTL. The bench also prints the workload's traffic
+  window.
+* Both layouts, from RTL: 32 islands in each slice and 57 at the top, each
+  of 16 RVT cells tied low by its own TIELO, fixed after placement and held
+  by every later stage. The top's floorplan places every signal pin from a
+  list taken from release 1.1's routed top.
+* The head's build: ``make ci`` and ``make signoff`` build and sign off
+  release 2.0 through ``signoff/mqr_top.toml``, which gained release 1.1's
+  two halt crossings and its halt bound goal, and the power window of the
+  workload's traffic. The release 1.1 patches, the ECO variant and its size
+  goals left the head. The ECO scripts in ``eco/`` take a named start and
+  patch, leave the spares out, and gained a metal-only stage.
+* New own checks: the spare inventory on each level's final DEF, and the
+  pin comparison against release 1.1's abstracts.
+
+Unchanged for integration: ports, LEF pins, pin order and outlines of both
+levels (*Pins and outline, release 2.0 against release 1.1*), port and
+slice budgets, clocks, resets and the bring-up sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``risk_slice``
+     - *risk_slice, sign-off run 7*, whole run, figures recorded
+     - SIGNOFF PASS, 28 checks passed
+   * - ``risk_slice``
+     - the same layout with ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 29 checks passed, record 27 of 27
+   * - ``mqr_top``
+     - *mqr_top, sign-off run 6*, whole run with the slice's report in
+       place, figures recorded
+     - SIGNOFF PASS, 29 checks passed, ``levels`` among them
+   * - ``mqr_top``
+     - the same layout with ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 30 checks passed, record 28 of 28
+   * - both levels
+     - *Own checks, run 6*
+     - every own check passes, the spare inventory among them
+
+Main figures, from those runs, beside release 1.1's: setup slack +70.3 ps
+in the slice (+70.9) and +78.2 ps at the top (+12.0; release 1.0 +29.8),
+hold slack +5.4 ps (+11.5) and +9.3 ps (+12.9), no negative slack in flat
+timing at any slice copy, skew 31.3 ps at SS and 34.2 ps at FF, 0.893 legs
+a cycle, decision and header latency 11 and 13 cycles, halt bound 2 edges,
+halted legs at 0.667 a cycle, idle power 3.27% of the workload's over its
+traffic window at TT (release 1.1 on the same window 3.48%), static IR drop
+1.62% over both levels, SLVT 2.68% of the slice's cells and 4.96% of the
+top's, 15,695 cells at synthesis and 23,505 placed at the top, 84,841 over
+all levels, 512 spare cells in each slice (75.1 um2, 2.08% of its cell
+area) and 912 at the top (128.0 um2, 3.41%). The dies are release 1.1's.
+The README's table gives every target with its figure and run.
+
+The release runs, on the layouts of the recorded runs, each into a folder
+of its own so that the slice's recorded report stayed in place for the
+top's ``levels`` check::
+
+   signoff run signoff/risk_slice.toml -j 4 --release --out build/signoff/risk_slice-release
+
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS risk_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/mqr_top.toml -j 8 --release --out build/signoff/mqr_top-release
+
+   PASS  drc          3 of 3 items passed, 3426 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mqr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice's took 71 minutes and the top's 57, side by side with each other
+and with other runs.
+
+The review's findings of release 1.1:
+
+* R4-1, the workload's window: the sign-off configuration's power and the
+  own idle check take the workload over its traffic window, from the first
+  leg accepted to the last status word or MAC beat out. Release 1.1's
+  netlists give 48.089 mW and 3.48% over it, where the whole run gave
+  44.248 mW and 3.78% (*Own checks, run 6*). The slice's own sign-off
+  still averages its power over the whole bench run.
+* R4-2, CI's time: the sign-off step, the slice's placement checks and the
+  top's early sign-off run side by side. ``.ci/run`` from a clean clone
+  took 17.9 minutes at commit 812a5ac beside a sign-off run on eight
+  threads (18.0 at 53e5967), within the aim of 20 minutes; in turn they
+  had taken 25.
+* R4-3, the worst paths: the top's setup margin is back above release
+  1.0's (+78.2 ps against +29.8 ps), since the halt logic is placed with
+  its unit. The slice's is release 1.1's within a picosecond. Hold in the
+  slice fell from +11.5 to +5.4 ps, as *mqr_top, sign-off run 6* explains.
+
+Readiness for a metal-only ECO: ``make eco-metal`` maps a patch, made by
+the patch generator from a synthesis on the islands' masters, onto the
+nearest free spares, reconnects in metal only and routes the touched nets
+with every other wire held. A trial on release 2.0's top in a scratch
+folder inverted STATUS.READY: five spares, 20 nets rerouted, frozen (ports,
+pins, pin order, outline, base layers and placement kept), equivalence
+against the trial RTL, placement, routing and slack passed (*Metal-only
+ECO, trial run 1*). The trial is not released and not in CI.
+
+Open in release 2.0:
+
+* ``make signoff SIGNOFF_FLAGS=--release`` has not yet run from a clean
+  checkout of release 2.0. The layouts were built in the working build,
+  from the same commits' flow, and each level's flow was seen to repeat
+  byte for byte there.
+* The slice's sign-off power is averaged over the whole bench run; its
+  configuration has no traffic window yet.
+* For a one-gate change the restricted synthesis gave a patch of five
+  spare cells where a rewire of one pin would do, and the metal-only stage
+  never uses spare flops or clock gates yet (*Metal-only ECO, trial run 1*).
+* The top's mutant survivors are release 1.0's (18, 23 and 93), the slice's
+  as before (23, proved harmless by *Write-window proof, run 1*).
+* The DRC deck checks a drawn fifth of each die's windows in a run; only
+  the sign-off draw was run on release 2.0's layouts.
+* SRAM timing and power rest on the kit's typical-only SRAM model.
+
+Releases 1.0 and 1.1 rebuild from their own commits, from a clean checkout
+into an empty build folder::
+
+   git checkout 7294746     # release 1.1, with release 1.0's top as its start
+   make signoff SIGNOFF_FLAGS=--release
+
+   git checkout dd7e1b0     # release 1.0
+   make signoff SIGNOFF_FLAGS=--release
+
+Both commands were run that way before: release 1.1's from commit ba811ec,
+whose design and flow are those of 7294746 (*Whole sign-off from a clean
+checkout, run 2*), and release 1.0's from dd7e1b0, whose design and flow
+are those of 7025a70 (*Whole sign-off from a clean checkout, run 1*).
+
 Release 1.1
 -----------
 
@@ -113,7 +260,7 @@ Open in release 1.1:
   windows with logic, and each further draw adds fewer new windows.
 * SRAM timing and power rest on the kit's typical-only SRAM model.
 
-``make views`` writes release 1.1's hand-off views under
+At release 1.1's commit, ``make views`` writes its hand-off views under
 ``build/views/mqr_top_1v1/``, beside release 1.0's (*Integration notes of
 pahang-mqr*, section Release 1.1).
 
@@ -240,15 +387,15 @@ After the release
 Rebuilding
 ~~~~~~~~~~
 
-From a clean checkout, with ``build/`` empty or a link to an empty folder::
+From a clean checkout of release 1.0's commit, with ``build/`` empty or a
+link to an empty folder::
 
    make top-gds signoff-top   # release 1.0's top again: its flow and sign-off
    make views        # the hand-off views of both levels
    make views-check
 
-Since release 1.1, ``make signoff`` builds release 1.0's top as the ECO's
-start and signs off release 1.1's top (Release 1.1 above); release 1.0's
-top is signed off again by ``make top-gds signoff-top``. ``SIGNOFF_FLAGS=--release`` gives the sign-off runs the
+At the head, ``make signoff`` builds and signs off release 2.0, and
+release 1.0 rebuilds from its own commit (Release 2.0 above). ``SIGNOFF_FLAGS=--release`` gives the sign-off runs the
 release bars. The flow runs on four threads and repeats exactly at that
 count. On the machine that made this release the two levels' flows took
 about 2 and 4 minutes, the slice's sign-off about 40 minutes and the top's
