@@ -297,3 +297,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 router violations
      - no cell added
+   * - :doc:`drc-draws-3`
+     - two further DRC draws on release 2.0's slice, both pass: 75 of 220 windows (69 of 107 with logic) over three draws; the top's further draws not run
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
+     - unchanged
