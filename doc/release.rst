@@ -115,7 +115,10 @@ with every other wire held. A trial on release 2.0's top in a scratch
 folder inverted STATUS.READY: five spares, 20 nets rerouted, frozen (ports,
 pins, pin order, outline, base layers and placement kept), equivalence
 against the trial RTL, placement, routing and slack passed (*Metal-only
-ECO, trial run 1*). The trial is not released and not in CI.
+ECO, trial run 1*). The patch generator now first tries to move one pin of
+a changed register's old cone, and the same trial became one pin move with
+no spare and two nets rerouted, with the same checks passing (*Metal-only
+ECO, trial run 2*). The trial is not released and not in CI.
 
 Open in release 2.0:
 
@@ -125,9 +128,10 @@ Open in release 2.0:
   byte for byte there.
 * The slice's sign-off power is averaged over the whole bench run; its
   configuration has no traffic window yet.
-* For a one-gate change the restricted synthesis gave a patch of five
-  spare cells where a rewire of one pin would do, and the metal-only stage
-  never uses spare flops or clock gates yet (*Metal-only ECO, trial run 1*).
+* The metal-only stage never uses spare flops or clock gates yet, and the
+  patch generator moves one pin of an old cone at most. The trial now
+  needs no spare, so mapping onto spares was last seen on a real patch in
+  *Metal-only ECO, trial run 1* (*Metal-only ECO, trial run 2*).
 * The top's mutant survivors are release 1.0's (18, 23 and 93), the slice's
   as before (23, proved harmless by *Write-window proof, run 1*).
 * The DRC deck checks a drawn fifth of each die's windows in a run. The

@@ -297,6 +297,14 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 router violations
      - no cell added
+   * - :doc:`eco-metal-only-2`
+     - the same trial after the patch generator's one-pin rewire: one pin moved, no spare, 2 nets rerouted; frozen, equivalence and the register proof against the trial RTL pass
+     - +78.2 (sign-off, trial)
+     - 0
+     - +9.3 (sign-off, trial)
+     - not applicable
+     - 0 router violations
+     - no cell added
    * - :doc:`drc-draws-3`
      - two further DRC draws on release 2.0's slice, both pass: 75 of 220 windows (69 of 107 with logic) over three draws; the top's further draws not run
      - not applicable

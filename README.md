@@ -30,7 +30,9 @@ Ports, pins, pin order, outlines and budgets are release 1.1's: release
 (own-checks-6). A metal-only ECO was tried once on release 2.0's top in a
 scratch folder: five spares used, 20 nets rerouted, frozen with the base
 layers kept and equivalence against the trial RTL passing
-(eco-metal-only-1).
+(eco-metal-only-1). With the patch generator's one-pin rewire the same
+change moved one pin, used no spare and rerouted two nets
+(eco-metal-only-2).
 
 The table is for release 2.0: the slice's layout is that of commit 7ea4dc2, the
 top's that of commit 0da5225 (later commits change only comments of the flow, the
@@ -70,9 +72,10 @@ Open:
   where each flow was seen to repeat byte for byte.
 - The slice's sign-off averages its power over the whole bench run; only
   the top's configuration has the workload's traffic window.
-- The metal-only stage was tried once: for a one-gate change its patch took
-  five spares where one pin move would do, and it never uses spare flops or
-  clock gates yet (eco-metal-only-1).
+- The metal-only stage never uses spare flops or clock gates yet, and its
+  patch generator moves at most one pin of an old cone. The trial now needs
+  no spare, so spare mapping was last run on a real patch in
+  eco-metal-only-1 (eco-metal-only-2).
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows.
   On release 2.0 the slice passed three draws, 75 of its 220 windows (69
   of 107 with logic, drc-draws-3); the top passed only the sign-off draw,
