@@ -135,8 +135,10 @@ Open in release 2.0:
 * The top's mutant survivors are release 1.0's (18, 23 and 93), the slice's
   as before (23, proved harmless by *Write-window proof, run 1*).
 * The DRC deck checks a drawn fifth of each die's windows in a run. The
-  slice passed two further draws (*DRC draws, run 3*, 75 of its 220
-  windows in all); the top's two further draws have not run.
+  slice passed two further draws (75 of its 220 windows in all) and the
+  top four (766 of its 1,440 windows, 418 of the 690 with logic), with no
+  violation (*DRC draws, run 3*). The windows that no draw reached have
+  not been checked.
 * SRAM timing and power rest on the kit's typical-only SRAM model.
 
 Releases 1.0 and 1.1 rebuild from their own commits, from a clean checkout

@@ -306,7 +306,7 @@ the standard-cell area, or the utilization where only that was recorded.
      - 0 router violations
      - no cell added
    * - :doc:`drc-draws-3`
-     - two further DRC draws on release 2.0's slice, both pass: 75 of 220 windows (69 of 107 with logic) over three draws; the top's further draws not run
+     - further DRC draws on release 2.0, all pass: slice 75 of 220 windows (69 of 107 with logic) over three draws, top 766 of 1,440 (418 of 690 with logic) over five
      - not applicable
      - not applicable
      - not applicable

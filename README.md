@@ -62,7 +62,7 @@ checks and the ECO tools).
 | Cells, placed | | slice 20,895, top 23,505, spares included | risk_slice-signoff-7; mqr_top-signoff-6 |
 | Spare cells | every register within 30 um of an island, >= 2% of cell area | slice 32 islands, 512 cells, 2.08%, farthest register 18.7 um; top 57 islands, 912 cells, 3.41%, 22.9 um | own-checks-6 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 93.3% / 85%, top 93.3% / 95% | risk_slice-signoff-7; mqr_top-signoff-6 |
-| DRC | no violation | 0 at both levels; slice on three draws, top on the sign-off draw | risk_slice-signoff-7; mqr_top-signoff-6; drc-draws-3 |
+| DRC | no violation | 0 at both levels; slice on three draws (75 of 220 windows), top on five (766 of 1,440) | risk_slice-signoff-7; mqr_top-signoff-6; drc-draws-3 |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
 Open:
@@ -78,8 +78,9 @@ Open:
   eco-metal-only-1 (eco-metal-only-2).
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows.
   On release 2.0 the slice passed three draws, 75 of its 220 windows (69
-  of 107 with logic, drc-draws-3); the top passed only the sign-off draw,
-  and its two further draws have not run.
+  of 107 with logic), and the top five, 766 of its 1,440 windows (418 of
+  690 with logic, drc-draws-3). The windows that no draw reached have not
+  been checked.
 - Slice mutant 23 survives the bench; the write window was proved unable
   to overflow under it (window-proof-1). Top survivors 18, 23 and 93 are
   release 1.0's. Two slice and two top survivors are caught only by the
