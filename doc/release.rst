@@ -57,6 +57,12 @@ slice budgets, clocks, resets and the bring-up sequence.
    * - both levels
      - *Own checks, run 6*
      - every own check passes, the spare inventory among them
+   * - both levels
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+       756d384 into an empty folder (*Whole sign-off from a clean checkout,
+       run 3*)
+     - SIGNOFF PASS at both levels with the release bars, every own check
+       passes; layouts equal the working build's
 
 Main figures, from those runs, beside release 1.1's: setup slack +70.3 ps
 in the slice (+70.9) and +78.2 ps at the top (+12.0; release 1.0 +29.8),
@@ -122,10 +128,6 @@ ECO, trial run 2*). The trial is not released and not in CI.
 
 Open in release 2.0:
 
-* ``make signoff SIGNOFF_FLAGS=--release`` has not yet run from a clean
-  checkout of release 2.0. The layouts were built in the working build,
-  from the same commits' flow, and each level's flow was seen to repeat
-  byte for byte there.
 * The slice's sign-off power is averaged over the whole bench run; its
   configuration has no traffic window yet.
 * The metal-only stage never uses spare flops or clock gates yet, and the

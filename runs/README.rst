@@ -305,6 +305,14 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 router violations
      - no cell added
+   * - :doc:`make-signoff-3`
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 756d384 into an empty build: both levels of release 2.0 SIGNOFF PASS with the release bars, own checks all pass, layouts byte for byte the working build's
+     - +70.3 slice, +78.2 top (sign-off)
+     - 0
+     - +5.4 slice, +9.3 top (sign-off)
+     - 0
+     - 0, drc passed
+     - unchanged
    * - :doc:`drc-draws-3`
      - further DRC draws on release 2.0, all pass: slice 75 of 220 windows (69 of 107 with logic) over three draws, top 766 of 1,440 (418 of 690 with logic) over five
      - not applicable

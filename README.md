@@ -27,8 +27,10 @@ Ports, pins, pin order, outlines and budgets are release 1.1's: release
 (pins-2v0-1v1). Both levels have SIGNOFF PASS with their figures recorded
 (risk_slice-signoff-7, mqr_top-signoff-6) and again with the release bars
 (`doc/release.rst`), and every own check passes, the spare inventory among them
-(own-checks-6). A metal-only ECO was tried once on release 2.0's top in a
-scratch folder: five spares used, 20 nets rerouted, frozen with the base
+(own-checks-6). `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of 756d384 into an empty folder gave the same verdicts, own checks
+and layouts in one command (make-signoff-3). A metal-only ECO was tried
+once on release 2.0's top in a scratch folder: five spares used, 20 nets rerouted, frozen with the base
 layers kept and equivalence against the trial RTL passing
 (eco-metal-only-1). With the patch generator's one-pin rewire the same
 change moved one pin, used no spare and rerouted two nets
@@ -67,9 +69,6 @@ checks and the ECO tools).
 
 Open:
 
-- `make signoff SIGNOFF_FLAGS=--release` has not yet run from a clean
-  checkout of release 2.0. Both levels were built in the working build,
-  where each flow was seen to repeat byte for byte.
 - The slice's sign-off averages its power over the whole bench run; only
   the top's configuration has the workload's traffic window.
 - The metal-only stage never uses spare flops or clock gates yet, and its
