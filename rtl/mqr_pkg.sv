@@ -24,7 +24,7 @@ package mqr_pkg;
   // CREDITS AND TABLES
   localparam int LEG_CREDITS = 6;
   localparam int FILL_CREDITS = 4;
-  localparam int STATUS_SLOTS = 6;     // per slice
+  localparam int STATUS_SLOTS = 12;    // per slice
   localparam int OPEN_MESSAGES = 16;
   localparam int RING_ROWS = 512;
   localparam int MAX_LEGS = 256;

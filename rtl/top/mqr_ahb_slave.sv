@@ -36,6 +36,18 @@ module mqr_ahb_slave (
 
   state_t state;
 
+  // BUS INPUTS HELD UNTIL THE RESET IS KNOWN
+  // fab_rst_n reaches this block through a two-flop synchronizer, so a fall
+  // of the pin before edge k shows here at edge k+2. Bus inputs sampled at
+  // edge k therefore act no earlier than edge k+2: a record access raises its
+  // request two edges after its write data is taken, and a CONTROL write
+  // changes HALT two edges after its data phase. A reset seen by then stops
+  // both, whatever the master drove after the pin fell.
+  logic [1:0]  access_age;                // edges since the write data was taken, up to 2
+  logic [31:0] access_wdata;              // HWDATA of the pending access
+  logic [1:0]  halt_wait;                 // CONTROL write data taken one and two edges ago
+  logic [1:0]  halt_value;
+
   logic ack_sync;
   logic ready_sync;
   logic halted_sync;
@@ -121,7 +133,7 @@ module mqr_ahb_slave (
           if (!ready_sync) begin
             state <= ERROR;
             HRESP <= 1'b1;
-          end else if (!ack_sync) begin
+          end else if (access_age == 2'd2 && !ack_sync) begin
             state <= WAITING;
             cfg_req <= 1'b1;
           end
@@ -157,19 +169,46 @@ module mqr_ahb_slave (
     end
   end
 
+  // ACCESS AGE
+  // The write data of a record access is taken at the first edge of its
+  // data phase, which the master holds through the wait states.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      access_age <= '0;
+    end else if (state != PENDING) begin
+      access_age <= '0;
+    end else if (access_age != 2'd2) begin
+      access_age <= access_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_n && state == PENDING && access_age == 2'd0) begin
+      access_wdata <= HWDATA;
+    end
+  end
+
   // CONTROL REGISTER
-  // HALT takes HWDATA at the edge that ends the write's data phase. A read
-  // in that data phase gets the written bit forwarded, not the old HALT.
-  assign control_value = control_write ? HWDATA[0] : control_halt;
+  // HALT takes the written bit two edges after the edge that ends the
+  // write's data phase. A read of CONTROL gets the last write's bit
+  // forwarded while it is on its way.
+  assign control_value = control_write ? HWDATA[0]
+                       : halt_wait[0] ? halt_value[0]
+                       : halt_wait[1] ? halt_value[1]
+                       : control_halt;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       control_write <= 1'b0;
+      halt_wait <= '0;
+      halt_value <= '0;
       control_halt <= 1'b1;
     end else begin
       control_write <= (state == IDLE) && take && control_ok && HWRITE;
-      if (control_write) begin
-        control_halt <= HWDATA[0];
+      halt_wait <= {halt_wait[0], control_write};
+      halt_value <= {halt_value[0], HWDATA[0]};
+      if (halt_wait[1]) begin
+        control_halt <= halt_value[1];
       end
     end
   end
@@ -184,11 +223,11 @@ module mqr_ahb_slave (
       access_key <= HADDR[15:5];
       access_field <= HADDR[4:2];
     end
-    if (fab_rst_n && state == PENDING && ready_sync && !ack_sync) begin
+    if (fab_rst_n && state == PENDING && ready_sync && access_age == 2'd2 && !ack_sync) begin
       cfg_write <= access_write;
       cfg_key <= access_key;
       cfg_field <= access_field;
-      cfg_wdata <= HWDATA;
+      cfg_wdata <= access_wdata;
     end
   end
 
@@ -223,6 +262,9 @@ module mqr_ahb_slave (
 
   error_second_cycle : assert property (@(posedge fab_clk) disable iff (!reset_seen || !fab_rst_n)
     !HREADYOUT && HRESP |=> HREADYOUT && HRESP);
+
+  request_after_data_settled : assert property (@(posedge fab_clk) disable iff (!reset_seen || !fab_rst_n)
+    $rose(cfg_req) |-> $past(state == PENDING, 1) && $past(state == PENDING, 2) && $past(state == PENDING, 3));
 
   error_first_cycle : assert property (@(posedge fab_clk) disable iff (!reset_seen || !fab_rst_n)
     HREADYOUT && HRESP |-> $past(!HREADYOUT && HRESP));

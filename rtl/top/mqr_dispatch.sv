@@ -78,6 +78,7 @@ module mqr_dispatch
   localparam int LEG_CREDIT_W = $clog2(LEG_CREDITS + 1);
   localparam int FILL_CREDIT_W = $clog2(FILL_CREDITS + 1);
   localparam int SLOT_W = $clog2(STATUS_SLOTS + 1);
+  localparam int PORT_LEG_CREDITS = 3;  // ingress register, skid entry, next leg
 
   // MESSAGE STATE
   logic       message_open;
@@ -153,7 +154,23 @@ module mqr_dispatch
   assign open_kept = open_messages - 5'(entries_released);
 
   // The port's own start only picks between two compares, to keep it short.
-  assign leg_room = port_starts ? (open_kept < 5'(OPEN_MESSAGES - 1)) : (open_kept < 5'(OPEN_MESSAGES));
+  logic              message_room;
+  logic [SLICES-1:0] credit_room;
+
+  assign message_room = port_starts ? (open_kept < 5'(OPEN_MESSAGES - 1)) : (open_kept < 5'(OPEN_MESSAGES));
+
+  // CREDIT ROOM
+  // The port also waits while any slice has fewer free leg credits than the
+  // ingress register, its skid entry and the next leg could ask of it. A slice
+  // that falls behind then holds legs at the port, before their latency counts,
+  // instead of at dispatch.
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      credit_room[slice] = leg_credits[slice] >= LEG_CREDIT_W'(PORT_LEG_CREDITS);
+    end
+  end
+
+  assign leg_room = message_room && (&credit_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -337,5 +354,30 @@ module mqr_dispatch
                          || cfg_pending[slice];
     end
   end
+
+`ifndef SYNTHESIS
+  // ASSERTIONS
+  // Checks start after RESET_EDGES edges in reset, because the state and the
+  // reset synchronizers ahead of this block are arbitrary until then.
+  localparam int RESET_EDGES = 4;  // synchronizer, one past cycle
+
+  logic [2:0] reset_run = '0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_run <= reset_run + 3'd1;
+      if (reset_run == 3'(RESET_EDGES - 1)) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_run <= '0;
+    end
+  end
+
+  // A leg that the port took finds its credit at dispatch.
+  leg_credit_at_dispatch : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    leg_valid && !leg_diverted |-> leg_credits[leg_slice] != '0);
+`endif
 
 endmodule
