@@ -79,6 +79,8 @@ module mqr_dispatch
   localparam int FILL_CREDIT_W = $clog2(FILL_CREDITS + 1);
   localparam int SLOT_W = $clog2(STATUS_SLOTS + 1);
   localparam int PORT_LEG_CREDITS = 3;  // ingress register, skid entry, next leg
+  localparam int FILL_PATIENCE = 16;    // most cycles a fill yields to legs
+  localparam int FILL_PATIENCE_W = $clog2(FILL_PATIENCE + 1);
 
   // MESSAGE STATE
   logic       message_open;
@@ -212,7 +214,27 @@ module mqr_dispatch
   // FILL AND ACCESS ADMISSION
   logic cfg_accept;
 
-  assign fill_accept = fill_valid && (fill_credits[fill_slice] != '0) && fill_slot_ok;
+  // FILL YIELD
+  // A fill waits while legs of its slice are between dispatch and their grant,
+  // so that it never takes a grant from them, but no longer than
+  // FILL_PATIENCE cycles, so that a stream of legs cannot hold it for good.
+  logic                          fill_yield;
+  logic [FILL_PATIENCE_W-1:0]    fill_waited;
+
+  assign fill_yield = ((leg_credits[fill_slice] != LEG_CREDIT_W'(LEG_CREDITS)) || (leg_valid && leg_slice == fill_slice))
+                   && (fill_waited != FILL_PATIENCE_W'(FILL_PATIENCE));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_waited <= '0;
+    end else if (!fill_valid || fill_accept) begin
+      fill_waited <= '0;
+    end else if (fill_waited != FILL_PATIENCE_W'(FILL_PATIENCE)) begin
+      fill_waited <= fill_waited + 1'b1;
+    end
+  end
+
+  assign fill_accept = fill_valid && (fill_credits[fill_slice] != '0) && fill_slot_ok && !fill_yield;
   assign acc_ready = records_ready;
   assign cfg_accept = acc_valid && acc_ready;
 
