@@ -246,7 +246,7 @@ package mqr_ref_pkg;
     bit tracked;        // handed to its key's orders
     mqr_window window;
     int window_place;
-    int halt_edge = -1; // clk edges after the data-phase edge of a halt write, 1 to 8, else -1
+    int halt_edge = -1; // clk edges after a halt write reached HALT, 1 to 8, else -1
 
     // fill
     bit side;
@@ -745,8 +745,8 @@ package mqr_ref_pkg;
     longint halted_words;
     longint halted_legs;
     longint window_legs;
-    int halt_bound = 0;        // most edges after a halt write at which a leg was sent to its slice
-    longint halt_edge_legs[9]; // legs accepted at each edge after a halt write
+    int halt_bound = 0;        // most edges after a halt write reached HALT at which a leg was sent to its slice
+    longint halt_edge_legs[9]; // legs accepted at each of those edges
     int decision_latency_worst = -1;
     int decision_latency_best = -1;
     int decision_latency_base = -1;  // lone leg, once measured

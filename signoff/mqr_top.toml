@@ -97,8 +97,9 @@ reason = "response held in clk flops while cfg_ack is high, taken in fab_clk onl
 
 
 # HALT BOUND
-# The latest clk edge after a CONTROL write's data phase at which the bench
-# saw a leg accepted unhalted; the specification allows three.
+# The latest clk edge after HALT takes a CONTROL write (two fab_clk edges
+# after its data phase) at which the bench saw a leg judged by the old value;
+# the specification allows three.
 [[goal]]
 figure = "bench_halt_bound_cycles"
 max = 3

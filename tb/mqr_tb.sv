@@ -85,6 +85,7 @@ module mqr_tb;
   mqr_model model = new;
   mqr_rng rng = new(1);
   mqr_rng noise = new(2);
+  mqr_rng master_noise = new(3);  // HWDATA of a master in reset
   string test = "workload";
   longint seed = 1;
   real watchdog_us = 200.0;
@@ -96,6 +97,7 @@ module mqr_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     rng = new(64'(seed));
     noise = new(64'(seed) ^ 64'h5555);
+    master_noise = new(64'(seed) ^ 64'h3333);
     run_name = test;
     run_seed = seed;
     forever #(clk_period / 2.0) clk = ~clk;
@@ -109,8 +111,8 @@ module mqr_tb;
   // STIMULUS QUEUES
   // Header timing of a message closed by a leg
   localparam int HEADER_UNTIMED = 0;
-  localparam int HEADER_CLEAN = 1;   // egress idle, no contention: the specification's latency
-  localparam int HEADER_LOADED = 2;  // contention allowed, recorded only
+  localparam int HEADER_CLEAN = 1;   // egress idle, no contention: one value
+  localparam int HEADER_LOADED = 2;  // egress idle, contention allowed
 
   typedef struct packed {
     bit         timed;
@@ -214,11 +216,16 @@ module mqr_tb;
   localparam int GATES_RESUMED = 2;  // traffic again, every clock gate must open
   int gate_phase = GATES_RUNNING;
 
-  // Latency in edges from the leg that closed the message to its first header beat
+  // Latency in edges from the leg that closed the message to its first header beat. Every
+  // timed message is sent with egress idle, so each one is held to the limit.
   function automatic void header_seen(int sequence_number, longint first_cycle);
     int latency;
     if (!header_watch.exists(sequence_number)) return;
     latency = int'(first_cycle - 1 - header_watch[sequence_number].close_cycle);
+    if (latency > model.header_limit)
+      mismatch($sformatf("header latency of message %0d with egress idle%s", sequence_number,
+                         choose(header_watch[sequence_number].kind == HEADER_CLEAN, " and no contention", "")),
+               $sformatf("at most %0d cycles", model.header_limit), $sformatf("%0d", latency));
     if (header_watch[sequence_number].kind == HEADER_CLEAN) begin
       header_clean_count++;
       if (latency > header_clean_worst) header_clean_worst = latency;
@@ -235,21 +242,26 @@ module mqr_tb;
   // takes the new value within a window of clk edges, and legs accepted inside it are
   // judged by what the model sees of them afterwards.
   class halt_change;
-    real start;        // legs accepted before it are judged by the old value
-    real anchor = -1;  // E of a write, or the fifth fab_clk edge of an AHB reset; -1 until known
+    real start = -1;   // fab_clk edge at which HALT takes the value, -1 until it has passed
+    real anchor = -1;  // edge that the window counts from, -1 until known
+    int edges_left;    // fab_clk edges until a write reaches HALT
     bit value;
     bit by_write;
   endclass
 
+  localparam int WRITE_TO_HALT_EDGES = 2;  // after the edge that ends the write's data phase
+  localparam int RESET_TO_HALT_EDGES = 3;  // edges that sample fab_rst_n low, the last one included
+
   bit control_value = 1;
   halt_change halt_pending[$];
+  halt_change halt_arriving[$];
   halt_change reset_change;
-  int reset_change_edges;
+  longint legs_before_reset_halt;  // taken by the old value between a fall and its HALT edge
   bit halt_settled = 1;
   mqr_window halt_window;
   halt_change window_change;
   int window_edges;
-  int halt_write_edges = -1;  // edges after the latest halt write while it governs, up to 8
+  int halt_write_edges = -1;  // clk edges since the latest halt write reached HALT, while it governs, up to 8
   bit halt_write_reached;
   int halt_writes_reached;
   longint halted_taken;
@@ -264,15 +276,15 @@ module mqr_tb;
   bit [2:0] halted_recent;
   int rej_high_edges;
 
-  function automatic void control_write(bit value, real now);
+  function automatic void control_write(bit value);
     halt_change change;
     change = new;
-    change.start = now;
-    change.anchor = now;
+    change.edges_left = WRITE_TO_HALT_EDGES;
     change.value = value;
     change.by_write = 1;
     control_value = value;
     halt_pending.push_back(change);
+    halt_arriving.push_back(change);
   endfunction
 
   // main copy over a span
@@ -287,13 +299,14 @@ module mqr_tb;
     return 2;
   endfunction
 
+  // A fall made on a fab_clk edge is seen by that edge in one simulator and by the next in
+  // another, so the reset's HALT edge is counted in edges at which the AHB monitor itself
+  // samples fab_rst_n low.
   always @(negedge fab_rst_n) begin
     control_value = 1;
     if (reset_change == null) begin
       reset_change = new;
-      reset_change.start = $realtime;
       reset_change.value = 1;
-      reset_change_edges = 0;
       halt_pending.push_back(reset_change);
     end
   end
@@ -354,7 +367,7 @@ module mqr_tb;
     end
 
     // main copy of HALT
-    while (halt_pending.size() > 0 && halt_pending[0].start < now) begin
+    while (halt_pending.size() > 0 && halt_pending[0].start >= 0 && halt_pending[0].start < now) begin
       change = halt_pending.pop_front();
       if (halt_window == null) begin
         if (change.value == halt_settled) continue;
@@ -407,6 +420,7 @@ module mqr_tb;
         halted_taken++;
         halted_now = 1;
       end
+      if (reset_change != null && halt == HALT_NO) legs_before_reset_halt++;
       if (halt_write_edges > 0 && !halt_write_reached) begin
         halt_write_reached = 1;
         halt_writes_reached++;
@@ -542,9 +556,38 @@ module mqr_tb;
   mqr_event orphan;
   bit poll_pending = 0;
   bit poll_ok = 0;
+  int watch_id = 0;          // transfer whose edges a test times a reset from
+  real watch_drive_ns = -1;  // edge that put its address phase on the bus
+  real watch_take_ns = -1;   // edge that ended its address phase
   longint record_accesses = 0;
   longint error_responses = 0;
   int longest_wait = 0;
+
+  // MASTER IN RESET
+  // From the fall of fab_rst_n the master drives IDLE and no longer holds the write data of
+  // the transfer that it abandoned. A master with asynchronously reset registers drives
+  // its reset value at once, one with synchronous registers drives other values from the
+  // next edge. The style alternates from reset to reset unless a test sets it.
+  localparam int MASTER_ALTERNATE = 0;
+  localparam int MASTER_ASYNC = 1;
+  localparam int MASTER_SYNC = 2;
+
+  int master_style = MASTER_ALTERNATE;
+  bit [31:0] master_reset_data = 0;
+  bit master_async = 1;
+  int master_resets = 0;
+  int master_async_resets = 0;
+  int master_sync_resets = 0;
+
+  // Nonblocking, so that on a fall made at an edge this overrides what the monitor drove there.
+  always @(negedge fab_rst_n) begin
+    master_async = (master_style == MASTER_ALTERNATE) ? master_resets % 2 == 0 : master_style == MASTER_ASYNC;
+    master_resets++;
+    if (master_async) master_async_resets++;
+    else master_sync_resets++;
+    HTRANS <= IDLE;
+    if (master_async) HWDATA <= master_reset_data;
+  end
 
   function automatic bit [16:0] field_addr(bit [10:0] key, bit [2:0] field);
     return {1'b0, key, field, 2'b00};
@@ -638,7 +681,7 @@ module mqr_tb;
       if (rdata[0] === 1'b1 && ready_state == READY_UNSURE && rst_n && release_cycle >= 0) ready_seen = 1;
     end
     if (!error && data_op.addr == CONTROL_ADDR && data_op.sel && data_op.trans[1] && data_op.size == 2) begin
-      if (data_op.write) control_write(data_op.wdata[0], now);
+      if (data_op.write) control_write(data_op.wdata[0]);
       else if (rdata !== {31'd0, control_value}) mismatch("CONTROL read", $sformatf("%08h", control_value), $sformatf("%h", rdata));
     end
 
@@ -661,12 +704,14 @@ module mqr_tb;
     now = $realtime;
     hready_now = HREADY;
     fab_cycle++;
-    if (reset_change != null) begin
-      reset_change_edges++;
-      if (reset_change_edges == 5) begin
-        reset_change.anchor = now;
-        reset_change = null;
-      end
+
+    // HALT takes the written value
+    foreach (halt_arriving[i]) halt_arriving[i].edges_left--;
+    while (halt_arriving.size() > 0 && halt_arriving[0].edges_left == 0) begin
+      halt_change change;
+      change = halt_arriving.pop_front();
+      change.start = now;
+      change.anchor = now;
     end
 
     // READY as seen from this domain
@@ -692,6 +737,11 @@ module mqr_tb;
       fab_low_edges++;
       fab_high_edges = 0;
       if (fab_low_edges >= 5) fab_armed = 1;
+      if (fab_low_edges == RESET_TO_HALT_EDGES && reset_change != null) begin
+        reset_change.start = now;
+        reset_change.anchor = now;
+        reset_change = null;
+      end
       if (fab_armed && fab_low_edges >= 4 && (HREADYOUT !== 1'b1 || HRESP !== 1'b0))
         mismatch("AHB outputs in reset", "HREADYOUT high and HRESP OKAY", $sformatf("%b %b", HREADYOUT, HRESP));
 
@@ -702,10 +752,6 @@ module mqr_tb;
           orphan = data_event;
         end
         finish_access(0, 0, 1, now);
-      end
-      if (address_active && hready_now && address_op.trans[1] && record_access(address_op) && address_op.write
-          && ready_state != READY_NO) begin
-        orphan = model.access_in(1, address_op.addr[15:5], address_op.addr[4:2], address_op.wdata, -1, now);
       end
       if (address_active) begin
         ahb_result_t result;
@@ -719,6 +765,8 @@ module mqr_tb;
       drive_address(0, address_op);
       address_active = 0;
       HSEL <= 0;
+      HTRANS <= IDLE;
+      if (!master_async) HWDATA <= 32'(master_noise.next());
       hready_select <= 0;
     end else begin
       fab_low_edges = 0;
@@ -773,6 +821,7 @@ module mqr_tb;
           data_error_first = 0;
           data_issue_fab = fab_cycle;
           ahb_issue_fab[address_op.id] = fab_cycle;
+          if (address_op.id == watch_id) watch_take_ns = now;
           if (record_access(address_op) && data_expect != EXPECT_ERROR)
             data_event = model.access_in(address_op.write, address_op.addr[15:5], address_op.addr[4:2],
                                          address_op.wdata, (data_expect == EXPECT_OKAY) ? 1 : -1, now);
@@ -798,6 +847,7 @@ module mqr_tb;
           drive_address(1, poll);
         end else begin
           poll_ok = 0;
+          if (ahb_queue[0].id == watch_id) watch_drive_ns = now;
           drive_address(1, ahb_queue.pop_front());
         end
       end
@@ -997,6 +1047,24 @@ module mqr_tb;
     fab_rst_n <= 1;
   endtask
 
+  // fab_rst_n falls offset_ns after a fab_clk edge and rises on the length-th edge after
+  // that one. A fall on the edge itself is a nonblocking assignment, so that it is no race
+  // within the bench.
+  task automatic fab_cut(real edge_ns, real offset_ns, int length = 4);
+    #(edge_ns + offset_ns - $realtime);
+    if (offset_ns == 0.0) fab_rst_n <= 0;
+    else fab_rst_n = 0;
+    #(edge_ns + length * fab_period - $realtime);
+    fab_rst_n <= 1;
+  endtask
+
+  function automatic int ahb_watch(int id);
+    watch_id = id;
+    watch_drive_ns = -1;
+    watch_take_ns = -1;
+    return id;
+  endfunction
+
   task automatic wait_clear();
     int waited = 0;
     @(posedge clk);
@@ -1029,6 +1097,7 @@ module mqr_tb;
   task automatic set_halt(bit value);
     void'(ahb_push(1, CONTROL_ADDR, 32'(value)));
     ahb_quiet();
+    fab_wait(WRITE_TO_HALT_EDGES);
     clk_wait(5);
   endtask
 
@@ -1088,7 +1157,7 @@ module mqr_tb;
   endtask
 
   function automatic void finish_run();
-    // Only runs with legs at each of the first four edges after a halt write print the bound.
+    // Only runs with legs at each of the first four edges after a halt write reached HALT print the bound.
     if (model.halt_edge_legs[1] > 0 && model.halt_edge_legs[2] > 0 && model.halt_edge_legs[3] > 0 && model.halt_edge_legs[4] > 0)
       $display("FIGURE halt_bound_cycles %0d", model.halt_bound);
     $display("FIGURE cycles %0d", cycle);
@@ -1102,6 +1171,7 @@ module mqr_tb;
     $display("STATS halted_legs=%0d halted_words=%0d window_legs=%0d halt_writes_reached=%0d edge_legs=%0d,%0d,%0d,%0d halted_reads=%0d,%0d",
              model.halted_legs, model.halted_words, model.window_legs, halt_writes_reached, model.halt_edge_legs[1],
              model.halt_edge_legs[2], model.halt_edge_legs[3], model.halt_edge_legs[4], halted_checked[0], halted_checked[1]);
+    $display("STATS ahb_resets_asynchronous_master=%0d ahb_resets_synchronous_master=%0d", master_async_resets, master_sync_resets);
     if (mismatches == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1335,27 +1405,71 @@ module mqr_tb;
       mismatch("header latency with egress idle and no contention", "one value",
                $sformatf("%0d to %0d", header_clean_best, header_clean_worst));
 
-    // Headers under contention, recorded only: random keys, seven of ten legs in one slice
-    // with the last among them, and every leg in one slice
+    // Headers under contention: random keys, seven of ten legs in one slice with the last
+    // among them, and every leg in one slice
     for (int i = 0; i < 16; i++) begin
       int count;
       int slice;
+      bit [10:0] previous;
       count = (i % 4 == 0) ? 1 : (i % 4 == 2) ? 10 : rng.range(2, 12);
       slice = rng.range(0, 3);
       for (int j = 0; j < count; j++) begin
         bit [10:0] key;
         int bank;
-        key = 11'(rng.range(0, 2047));
-        bank = rng.range(0, 1);
-        if (i % 4 == 2) key = slice_key((j inside {1, 3, 8}) ? (slice + 1) % 4 : slice, bank);
-        if (i % 4 == 3) key = slice_key(slice, bank);
+
+        // Legs of one key one cycle apart are outside the latency requirement.
+        do begin
+          key = 11'(rng.range(0, 2047));
+          bank = rng.range(0, 1);
+          if (i % 4 == 2) key = slice_key((j inside {1, 3, 8}) ? (slice + 1) % 4 : slice, bank);
+          if (i % 4 == 3) key = slice_key(slice, bank);
+        end while (j > 0 && key == previous);
+        previous = key;
         send_leg(cancel_leg(key, j == 0, j == count - 1), 0, 0, -1, (j == count - 1) ? HEADER_LOADED : HEADER_UNTIMED);
       end
       clk_wait(60);
     end
+
+    // Seven and eight legs of distinct keys to one slice on consecutive cycles, so that more
+    // than six status slots are held at once, alone and with a fill to that slice beside
+    // leg 0, 1, 3, 5 or 7
+    for (int i = 0; i < 24; i++) begin
+      int count = 7 + i % 2;
+      int slice = (i + i / 12) % 4;
+      int fill_gap = (i / 2) % 6 * 2 - 2;
+      bit [10:0] keys[$];
+      while (keys.size() < count + 1) begin
+        bit [10:0] key = slice_key(slice, rng.range(0, 1));
+        if (!(key inside {keys})) keys.push_back(key);
+      end
+      for (int j = 0; j < count; j++)
+        send_leg(cancel_leg(keys[j], j == 0, j == count - 1), 0, 0, -1, (j == count - 1) ? HEADER_LOADED : HEADER_UNTIMED);
+      if (fill_gap >= 0) send_fill(keys[count], rng.chance(1, 2), 24'(rng.range(1, 999)), fill_gap);
+      clk_wait(60);
+    end
+
+    // the same with fills to that slice offered on every cycle of the message
+    for (int i = 0; i < 8; i++) begin
+      int count = 7 + i % 2;
+      int slice = i % 4;
+      bit [10:0] keys[$];
+      while (keys.size() < count + 2) begin
+        bit [10:0] key = slice_key(slice, rng.range(0, 1));
+        if (!(key inside {keys})) keys.push_back(key);
+      end
+      for (int j = 0; j < count; j++) begin
+        send_leg(cancel_leg(keys[j], j == 0, j == count - 1), 0, 0, -1, (j == count - 1) ? HEADER_LOADED : HEADER_UNTIMED);
+        send_fill(keys[count + j % 2], rng.chance(1, 2), 24'(rng.range(1, 999)));
+      end
+      clk_wait(60);
+    end
     drain();
+    expect_figure("headers timed with egress idle under contention", header_loaded_count, 16 + 24 + 8);
+
+    // Every header above is timed with egress idle, contended ones included.
     $display("FIGURE decision_latency_cycles %0d", model.decision_latency_worst);
-    $display("FIGURE header_latency_cycles %0d", header_clean_worst);
+    $display("FIGURE header_latency_cycles %0d", (header_loaded_worst > header_clean_worst) ? header_loaded_worst
+                                                                                           : header_clean_worst);
     $display("FIGURE header_latency_loaded_cycles %0d", header_loaded_worst);
     if (model.decision_latency_worst < 0 || header_clean_worst < 0 || header_loaded_worst < 0)
       mismatch("latency", "measured", "no timed leg or header seen");
@@ -1757,6 +1871,15 @@ module mqr_tb;
     void'(ahb_push(0, CONTROL_ADDR, 0));
     wait_halted(0);
 
+    // CONTROL read one to three cycles behind its write, before and as HALT takes the bit
+    for (int gap = 1; gap <= 3; gap++) begin
+      void'(ahb_push(1, CONTROL_ADDR, 32'(gap % 2)));
+      repeat (gap) void'(ahb_push(0, CONTROL_ADDR, 0, 2, 1, IDLE));
+      void'(ahb_push(0, CONTROL_ADDR, 0));
+    end
+    void'(ahb_push(1, CONTROL_ADDR, 0));
+    wait_halted(0);
+
     // CONTROL ERROR cases
     for (int size = 0; size < 8; size++) begin
       if (size == 2) continue;
@@ -1804,6 +1927,7 @@ module mqr_tb;
     void'(ahb_push(0, field_addr(probe, 4), 0, 2, 0, NONSEQ));
     for (int field = 0; field < 8; field++) void'(ahb_push(0, field_addr(probe, 3'(field)), 0));
     ahb_quiet();
+    cut_record_writes();
 
     // record access while READY is 0
     main_reset(16);
@@ -1820,6 +1944,70 @@ module mqr_tb;
     if (result.error || result.rdata != 0) mismatch("clip after the clear", "OKAY 00000000",
                                                     $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
     drain();
+  endtask
+
+  // AHB RESETS INSIDE RECORD WRITES
+  // fab_rst_n falls in each cycle of a write's data phase, with the write alone and queued
+  // behind a record read. The field is read back before anything else writes it, so it
+  // must hold the old value or the written one, never what the master drove in reset.
+  function automatic bit [31:0] field_mask(bit [2:0] field);
+    case (field)
+      2, 3: return 32'h0000_ffff;
+      4, 5: return 32'hffff_ffff;
+      default: return 32'h00ff_ffff;
+    endcase
+  endfunction
+
+  task automatic cut_record_writes();
+    bit [10:0] target = 11'(rng.range(0, 2047));
+    bit [10:0] other;
+    bit [31:0] held[5];
+    real offsets[4] = '{0.0, 0.9, 2.2, 3.6};
+    ahb_result_t result;
+    int trials = 0;
+    int spans[2];
+    do other = 11'(rng.range(0, 2047)); while (other == target);
+    for (int field = 2; field <= 4; field++) begin
+      held[field] = 32'(rng.range(1, 16'hffff));
+      ahb_write(target, 3'(field), held[field]);
+    end
+    ahb_quiet();
+
+    for (int queued = 0; queued < 2; queued++) begin
+      int span;
+
+      // length of an uncut data phase
+      if (queued) void'(ahb_push(0, field_addr(other, 3'(rng.range(0, 7))), 0));
+      ahb_wait(ahb_push(1, field_addr(target, 4), held[4]), result);
+      span = result.waits + 1;
+      spans[queued] = span;
+
+      for (int step = 0; step <= span; step++) begin
+        for (int point = 0; point < 4; point++) begin
+          bit [2:0] field = 3'(2 + trials % 3);
+          bit [31:0] mask = field_mask(field);
+          bit [31:0] data;
+          do data = 32'(rng.next()); while ((data & mask) == 0 || (data & mask) == held[field]);
+          if (queued) void'(ahb_push(0, field_addr(other, 3'(rng.range(0, 7))), 0));
+          void'(ahb_watch(ahb_push(1, field_addr(target, field), data)));
+          master_style = ((step + point) % 2 == 0) ? MASTER_ASYNC : MASTER_SYNC;
+          wait (watch_take_ns >= 0);
+          fab_cut(watch_take_ns + step * fab_period, offsets[point]);
+          ahb_read(field_addr(target, field), result);
+          if (result.error || result.aborted || (result.rdata != held[field] && result.rdata != (data & mask)))
+            mismatch($sformatf("field %0d after fab_rst_n in cycle %0d of a write%s, %0.1f ns into the cycle, %s master",
+                               field, step, choose(queued, " behind a read", ""), offsets[point],
+                               choose(master_async, "asynchronous", "synchronous")),
+                     $sformatf("OKAY %h or %h", held[field], data & mask),
+                     result.aborted ? "no response" : $sformatf("%s %h", choose(result.error, "ERROR", "OKAY"), result.rdata));
+          held[field] = result.rdata;
+          trials++;
+        end
+      end
+    end
+    master_style = MASTER_ALTERNATE;
+    $display("STATS cut_record_writes=%0d data_phase_cycles=%0d,%0d", trials, spans[0], spans[1]);
+    set_halt(0);
   endtask
 
   // RESETS
@@ -1952,6 +2140,7 @@ module mqr_tb;
 
     // resets with and without HALT
     for (int round = 0; round < 6; round++) reset_halt_case(round % 3, round >= 3, key);
+    cut_control_writes();
 
     // STATUS in every fab_clk cycle across a main reset, the release moved a clk cycle each time
     set_halt(0);
@@ -1997,6 +2186,88 @@ module mqr_tb;
       mismatch("STATUS reads with HALTED known to be 1 in a long main reset", "at least 8", $sformatf("%0d", halted_checked[1] - prior));
     expect_figure("STATUS reads with HALTED known to be 1", halted_checked[1] > 0, 1);
     expect_figure("STATUS reads with HALTED known to be 0", halted_checked[0] > 0, 1);
+  endtask
+
+  // AHB RESETS INSIDE CONTROL WRITES
+  // One-leg messages are offered on every clk cycle while a write to CONTROL is cut by
+  // fab_rst_n, from the cycle of its address phase to the second cycle after its data
+  // phase. A cut write of 1 with HALT at 1 must leave every leg halted. A cut write of 0
+  // with HALT at 0 must halt no leg before the reset itself sets HALT.
+  bit streaming = 0;
+
+  task automatic stream_legs(bit rejected);
+    mqr_rng draw = new(64'(seed) ^ 64'h0057_0000_0057);
+    while (streaming) begin
+      if (leg_queue.size() < 2) begin
+        bit [10:0] key = 11'(draw.range(64, 2047));
+        send_leg(rejected ? make_leg(key, 32'(draw.range(1, 1 << 30)), 0, 24'(draw.range(1, 999)), 0, 1, 1)
+                          : make_leg(key, 32'(draw.next()), 32'(draw.next()), 0, 0, 1, 1));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic cut_control_writes();
+    real offsets[4] = '{0.0, 1.3, 2.7, 3.8};
+    longint taken;
+    longint words;
+    longint frames;
+    longint counted;
+    int cuts = 0;
+
+    // write of 1, HALT at 1
+    set_halt(1);
+    drain();
+    taken = legs_taken;
+    words = model.halted_words;
+    frames = model.frames_out;
+    streaming = 1;
+    fork stream_legs(0); join_none
+    for (int style = MASTER_ASYNC; style <= MASTER_SYNC; style++) begin
+      for (int place = 0; place < 4; place++) begin
+        foreach (offsets[point]) begin
+          master_style = style;
+          void'(ahb_watch(ahb_push(1, CONTROL_ADDR, 1)));
+          wait (watch_drive_ns >= 0);
+          fab_cut(watch_drive_ns + place * fab_period, offsets[point]);
+          fab_wait(3);
+          cuts++;
+        end
+      end
+    end
+    streaming = 0;
+    drain();
+    expect_figure("halted words of legs taken while cut writes of 1 left HALT at 1", model.halted_words - words,
+                  legs_taken - taken);
+    expect_figure("frames of legs taken while cut writes of 1 left HALT at 1", model.frames_out - frames, 0);
+
+    // write of 0, HALT at 0, the master driving ones or other values from the fall
+    master_reset_data = '1;
+    streaming = 1;
+    fork stream_legs(1); join_none
+    for (int style = MASTER_ASYNC; style <= MASTER_SYNC; style++) begin
+      for (int place = 0; place < 4; place++) begin
+        foreach (offsets[point]) begin
+          set_halt(0);
+          master_style = style;
+          void'(ahb_watch(ahb_push(1, CONTROL_ADDR, 0)));
+          wait (watch_drive_ns >= 0);
+          counted = legs_before_reset_halt;
+          fab_cut(watch_drive_ns + place * fab_period, offsets[point]);
+          fab_wait(3);
+          if (legs_before_reset_halt == counted)
+            mismatch($sformatf("legs taken between the fall of fab_rst_n in cycle %0d of a write of 0 and the reset's HALT edge",
+                               place), "at least one", "none");
+          cuts++;
+        end
+      end
+    end
+    streaming = 0;
+    drain();
+    master_reset_data = 0;
+    master_style = MASTER_ALTERNATE;
+    $display("STATS cut_control_writes=%0d legs_before_reset_halt=%0d", cuts, legs_before_reset_halt);
+    set_halt(0);
   endtask
 
   // Reset kinds: 0 main, 1 AHB, 2 both. An AHB reset sets HALT and the main reset keeps
@@ -2505,7 +2776,7 @@ module mqr_tb;
     ahb_quiet();
     for (int round = 0; round < rounds; round++) begin
       bit value = round % 2 == 0;
-      int shift = round / 2 - 12;  // write behind the first leg, in clk cycles, before the write's own delay
+      int shift = round / 2 - 20;  // write behind the first leg, in clk cycles, before the write's own delay
       int count = (round / 2 < 30) ? 12 : 3;
       @(posedge fab_clk);
       fork
@@ -2530,7 +2801,7 @@ module mqr_tb;
     drain();
     for (int place = 1; place <= 4; place++)
       if (model.halt_edge_legs[place] == 0)
-        mismatch($sformatf("legs accepted at edge %0d after a halt write", place), "at least one", "none");
+        mismatch($sformatf("legs accepted at edge %0d after a halt write reached HALT", place), "at least one", "none");
   endtask
 
   initial begin
