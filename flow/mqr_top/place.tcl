@@ -12,9 +12,12 @@ set_wire_rc -clock -layer M5
 insert_spare_islands $spare_islands
 
 # PORT BUFFERS
-# A port that buffer_ports passes by gets its buffer by hand, on a net of
-# its own between port and buffer. insert_buffer -net would leave an output
-# port on one net with the driver's other loads.
+# A port that buffer_ports passes by gets its buffer by hand. The port keeps
+# its net, which bears the port's name, and the cells on it move to a new
+# net behind the buffer. Moving the port instead would leave a net named
+# like the port that the netlist writer renames and the parasitics do not,
+# and insert_buffer -net would leave an output port on one net with the
+# driver's other loads.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $port_buffer]
@@ -23,15 +26,18 @@ foreach name [unbuffered_ports] {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $master port_buffer_$index]
-  set port_net [odb::dbNet_create $block port_net_$index]
+  set inner_net [odb::dbNet_create $block port_net_$index]
   incr index
-  $bterm connect $port_net
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]
