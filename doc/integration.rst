@@ -17,6 +17,33 @@ run 2*. Its pins are those of releases 1.0 and 1.1, and release 2.0's top
 places every pin from release 1.1's list, so the tables hold for all three.
 What stays open is listed under Open items.
 
+Release 2.1
+-----------
+
+Release 2.1 repairs two faults of release 2.0's top (*Releases of
+pahang-mqr*, section Release 2.1). The slices and their views are release
+2.0's, and the top is laid out again from RTL by the released scripts. For
+integration:
+
+* A record access takes two more wait states: 9 with the block idle and at
+  most 13 under any traffic.
+* ``HALT`` takes a CONTROL write two ``fab_clk`` edges after the edge that
+  ends its data phase, and legs are judged by the written value from the
+  fourth ``clk`` edge after that (*Interface of pahang-mqr*, section Trading
+  halt). A read of CONTROL still returns the last write's value at once.
+* A record access or CONTROL write cut by ``fab_rst_n`` takes effect with
+  the data driven before the fall or not at all, whatever the master drives
+  after the fall.
+* ``leg_ready`` is also low while any slice has fewer than three free leg
+  credits, so a long burst of legs to one slice is taken at about 0.6 legs a
+  cycle. A fill waits at dispatch for up to 16 cycles while legs of its
+  slice are in flight. The first header beat of a message leaves within 15
+  cycles of its last leg with egress idle, also under contention at one
+  slice.
+* Unchanged: the ports, LEF pins, pin order and outline of both levels, the
+  port and slice budgets, the clocks, the resets' lengths and the bring-up
+  sequence.
+
 Release 2.0
 -----------
 
@@ -775,7 +802,10 @@ Both resets are active low and may be asserted and released at any time. Each
 synchronizer samples its reset pin as data, so all other flops see a
 synchronous reset. The clock of a domain must therefore run while its reset is
 asserted, and the outputs reach their idle values from the fifth edge after the
-pin falls. The main reset reaches the slices through one band register.
+pin falls. The main reset reaches the slices through one band register. The
+AHB slave acts on a bus input no earlier than two edges after sampling it, so
+that a transfer cut by ``fab_rst_n`` never acts on what the master drives
+after the fall.
 
 After ``rst_n`` rises, the records of all instruments are cleared, and
 ``leg_ready`` and ``fill_ready`` rise 256 to 300 ``clk`` cycles later.
@@ -899,8 +929,10 @@ Open items
   draws at each level passed, and together checked 86 of the slice's 220
   windows and 772 of the top's 1,440 (*DRC draws, run 2*). Antennas are not
   checked because the kit has no antenna rules.
-* Under contention at one slice's status slots the header latency reaches 15
-  cycles in one simulator and 18 in the other. The limit of 15 holds without
-  contention, as the specification defines it (*Plan of pahang-mqr*, section
+* Legs of one key one cycle apart, closer than the requirements' same-key
+  spacing of two cycles, cost the slice a cycle each, and at the end of a
+  message such a chain moves the header by a cycle for each leg after the
+  first. No rule at the port can avoid it, because a registered
+  ``leg_ready`` cannot see the next key (*Plan of pahang-mqr*, section
   Pipeline).
 * SRAM timing and power rest on the kit's typical-only SRAM model.

@@ -5,8 +5,8 @@ pahang-mqr takes quote tables from the host one leg per beat, checks every
 changed leg against the limits of its instrument, and sends the surviving legs
 to the MAC as the entries of one message. This note gives what is seen at the
 ports and registers of ``mqr_top`` and of the hardened partition
-``risk_slice``, as of release 1.1, which added the trading halt. A testbench
-written from it alone must be able to predict every output word.
+``risk_slice``, as of release 2.1. A testbench written from it alone must be
+able to predict every output word.
 
 All data ports use valid/ready handshakes. A transfer happens on a rising
 ``clk`` edge at which both are high. Once raised, ``valid`` and the data stay
@@ -211,18 +211,23 @@ Ordering
 --------
 
 Requests to one instrument (legs, fills and AHB record accesses) take effect
-one at a time, in the order in which they reach the instrument's slice, and
-each sees every earlier one.
+one at a time, in the order of the slice's grant (see Slice ports), and each
+sees every earlier one.
 
 * Legs of one key: in ingress order, at any spacing. A leg one cycle behind
   another of its key costs one cycle of the slice's pipeline, and every later
-  spacing none; in a chain of legs of one key one cycle apart, each leg adds
-  one more cycle. Legs of different keys in one slice cost nothing, up to the
-  slice's six leg credits with no fills or record accesses among them. Each
-  leg or fill also holds one of the slice's six status slots from its
-  dispatch to its decision, ten edges, so a seventh request to one slice
-  within 11 cycles waits for a slot. The result is the same as if each leg
-  had been processed alone.
+  spacing none. In a chain of legs of one key one cycle apart, each leg adds
+  one more cycle. The result is the same as if each leg had been processed
+  alone.
+* Legs of different keys in one slice: each leg, fill and record write holds
+  a write-window entry from its grant until its write-back lands, five cycles
+  or more (a write-back waits for a cycle in which its bank is not read), and
+  no request is granted while all ``WRITE_WINDOW`` entries are held. Legs of
+  different keys therefore cost nothing at 5 or 6 entries while write-backs
+  find their bank free, and a burst passes at 0.6 a cycle at 3 entries and
+  0.8 at 4. Each leg or fill also holds one of the slice's 12 status slots
+  from its dispatch until its decision reaches the top without a status word
+  (ten edges) or its status word is taken.
 * Legs and fills of one key: each link is in order. Between the two links the
   order is free, and each outcome equals processing them one at a time in
   some order.
@@ -335,13 +340,41 @@ order. The first leg of a message whose entry is still held, by the message
 block until that entry is free. While it waits, ``leg_ready`` falls once the
 ingress register and its skid entry are full.
 
+``leg_ready`` is also low while any slice has fewer than three of its six leg
+credits free (see Slice ports), so that every leg taken at the port finds its
+credit at dispatch. A slice that falls behind therefore holds legs at the
+port, before their latency counts, and a long burst of legs to one slice is
+taken at about 0.6 legs a cycle.
+
+Fills and record accesses go on while ``mac_ready`` is low, and only legs
+wait for the MAC.
+
 Latency and throughput
 ----------------------
 
 Counted in ``clk`` edges from the edge that accepts the leg, with no
-contention: its decision reaches the packer at edge 11, and the first header
-beat of a message is valid at edge 13 after its last leg, with ``mac_ready``
-high. The limits are 12 and 15.
+contention, its decision reaches the packer at edge 11. The limit is 12.
+
+The first header beat of a message is valid at edge 13 after the edge that
+accepts its last leg, with egress idle (``mac_ready`` and ``rej_ready`` high,
+no earlier frame left to send), also when its legs contend for one slice
+with each other and with fills. The limit is 15. A fill or record access
+granted in a slice between its last legs can move the header by an edge,
+and legs of one key one cycle apart, closer than the same-key spacing of two
+cycles, cost a cycle each (see Ordering). For a message closed by the next
+message's first leg, the latency counts from that leg's acceptance.
+
+With ``rej_ready`` and ``mac_ready`` high, a leg taken by the port waits
+inside the block only for a status slot, a ring row or its message's table
+entry. Slots free as decisions and status words leave, one word a cycle.
+Rows and entries free as frames leave, so behind a long frame a leg can wait
+for up to that frame's length (514 beats at 256 survivors). Without those
+waits a leg is decided by edge 11, plus one edge for each cycle in which its
+slice grants a fill or record access ahead of it, holds a full write window
+or spaces a leg of its key. A fill waits at dispatch for at most 16 cycles
+while legs of its slice are in flight (*Plan of pahang-mqr*, section
+Credits and status slots), and a record access takes at most 13 wait states
+(see AHB-Lite slave).
 
 The sustained rate is at least 0.85 legs a cycle on the workload of the plan
 (messages of 16 to 64 legs, keys uniform, a third of legs changed,
@@ -373,13 +406,15 @@ later legs are halted too, even when the halt is cleared before they arrive,
 so that a frame never leaves out a leg from its middle. The next message is
 judged as usual.
 
-Let E be the ``fab_clk`` edge that ends the data phase of a write to CONTROL.
-A leg accepted at the fourth rising ``clk`` edge after E or later is judged by
-the written value (a leg of a message that is already halted stays halted). A leg accepted at one of the first three edges after E may
-be judged by either value. Within one change the judgement switches once, so
-when one leg is judged by the new value every later leg is too. The halt that
-a ``fab_rst_n`` reset starts is counted the same way from the edge at which
-``HALT`` becomes 1 (see Resets).
+Let E be the ``fab_clk`` edge at which ``HALT`` takes the value of a write to
+CONTROL, the second ``fab_clk`` edge after the edge that ends the write's data
+phase (see AHB-Lite slave). A leg accepted at the fourth rising ``clk`` edge
+after E or later is judged by the written value (a leg of a message that is
+already halted stays halted). A leg accepted at one of the first three edges
+after E may be judged by either value. Within one change the judgement
+switches once, so when one leg is judged by the new value every later leg is
+too. The halt that a ``fab_rst_n`` reset starts is counted the same way from
+the edge at which ``HALT`` becomes 1 (see Resets).
 
 Halted legs use the over-length words' path. They need no slice credit and no
 status slot, only room in that path's two-entry FIFO, whose count includes a
@@ -456,25 +491,42 @@ Unused read bits are 0, and unused write bits are ignored.
      - bit 0 HALT: legs are halted (see Trading halt); 1 after ``fab_rst_n``,
        cleared only by a write of 0; other bits read 0 and ignore writes
 
-STATUS and CONTROL take zero-wait OKAY accesses. A write to CONTROL takes
-effect at the edge that ends its data phase, and a read of CONTROL returns the
-value of the last write, also when it directly follows that write. A record
-access takes wait states while it crosses to ``clk`` and back (typically 10
-to 14 ``fab_clk`` cycles). ``HRDATA`` is defined only in the last
-cycle of an OKAY read. These accesses end at once, without wait states, with
-the two-cycle ERROR response and have no effect: a size other than 32 bits,
-an unaligned address, a write to field 6 or 7, a write to STATUS, an address
-with ``HADDR[16]`` = 1 other than 0x10000 and 0x10004, and a record access
-while READY is 0. A record access that the main domain has not yet acknowledged when it
-enters reset ends with ERROR after its wait states (see Resets).
+STATUS and CONTROL take zero-wait OKAY accesses. STATUS returns READY and
+HALTED as they stand at the edge that ends the read's address phase. A write
+to CONTROL takes effect at the second ``fab_clk`` edge after the edge that
+ends its data phase, and a read of CONTROL returns the value of the last
+write, also when it directly follows that write. A record access takes wait
+states while it crosses to ``clk`` and back: 9 with the block idle, and at
+most 13 under any traffic, because in its slice it waits for at most one leg
+and one fill grant and for write-window room (*Plan of pahang-mqr*, section
+Credits and status slots). The slave takes a record write's data at the first
+edge of its data phase, and the master holds ``HWDATA`` through the wait
+states, as AHB-Lite requires. ``HRDATA`` is defined only in the last cycle of
+an OKAY read. These accesses end at once, without wait states, with the
+two-cycle ERROR response and have no effect: a size other than 32 bits, an
+unaligned address, a write to field 6 or 7, a write to STATUS, an address with
+``HADDR[16]`` = 1 other than 0x10000 and 0x10004, and a record access while
+READY is 0. A record access that the main domain has not yet acknowledged when
+it enters reset ends with ERROR after its wait states (see Resets).
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own clock domain. Every output of a domain is driven to
-its idle value during its reset (valid and ready low, ``HREADYOUT`` high,
-``HRESP`` OKAY), from the fifth edge of its clock after the reset pin falls.
+Each reset pin is sampled as data by a two-flop synchronizer in its own
+clock domain, and every flop behind it has a synchronous reset. A reset
+therefore acts from the third edge of the domain's clock after the pin falls
+(the fourth when the fall meets an edge). Every output of a domain is driven
+to its idle value during its reset (valid and ready low, ``HREADYOUT`` high,
+``HRESP`` OKAY), from the fifth edge of its clock after the reset pin falls at
+the latest.
+
+The AHB slave raises a record access's request to ``clk``, and changes
+``HALT``, no earlier than two ``fab_clk`` edges after it samples the bus
+inputs that ask for it. By then the synchronizer shows a fall of
+``fab_rst_n`` before the sample, and the reset stops both. So no bus input
+sampled at an edge after ``fab_rst_n`` has fallen starts or completes a
+record access or changes ``HALT``, whatever the master drives from the fall.
+
 After ``rst_n`` rises, ``leg_ready`` and ``fill_ready`` rise once the records
 are cleared, 256 to 300 ``clk`` cycles later. After ``fab_rst_n`` rises, the
 slave takes a transfer from the third ``fab_clk`` edge on.
@@ -498,11 +550,13 @@ slave takes a transfer from the third ``fab_clk`` edge on.
        follows CONTROL again before ``leg_ready`` rises.
    * - ``fab_rst_n``
      - 4 ``fab_clk`` cycles
-     - The AHB slave returns to idle and ``HALT`` is set to 1, from the fifth
-       ``fab_clk`` edge after the reset pin falls, so quoting stops (see
-       Trading halt) until a write of 0. A lost control plane thus halts
-       trading. A record access that is under way may take effect or not, and
-       is not reported. The first access after release is served correctly,
+     - The AHB slave returns to idle and ``HALT`` is set to 1 at the third
+       ``fab_clk`` edge after the reset pin falls (the fourth when the fall
+       meets an edge), so quoting stops (see Trading halt) until a write of 0.
+       A lost control plane thus halts trading. A record access or CONTROL
+       write that is under way may take effect or not, and is not reported.
+       One that takes effect carries the data that the master drove before
+       the fall. The first access after release is served correctly,
        and READY and HALTED keep following the main domain, because their
        synchronizers are not reset by ``fab_rst_n``. Fills, record accesses
        and legs accepted before the halt takes effect are not affected.
@@ -669,10 +723,17 @@ input goes straight to a flop and every output comes from one.
      - scan
 
 A result field that means nothing for its request is 0: ``res_tag``,
-``res_decision`` and ``res_reason`` on a fill, ``res_side`` and ``res_qty`` on
-a leg, ``res_qty`` on a fill without overfill, and ``res_key`` and
-``cfg_rsp_rdata`` while their valid is low. A record write answers with the
-field's new value. ``dsp_credit`` and ``fil_credit`` pulse at the grant.
+``res_decision`` and ``res_reason`` on a fill, ``res_reason`` on a leg unless
+``res_decision`` is 2, ``res_side`` and ``res_qty`` on a leg, ``res_qty`` on a
+fill without overfill, and ``res_key`` and ``cfg_rsp_rdata`` while their valid
+is low, from the third ``clk`` edge after ``rst_n`` falls. A record write
+answers with the field's new value. ``dsp_credit`` and ``fil_credit`` pulse at
+the grant.
+
+The slice grants its leg, fill and record intakes in rotation, one request a
+cycle. Legs are decided in ``dsp_valid`` order and fills in ``fil_valid``
+order. Requests of one key on different ports take effect in grant order,
+which may differ from their arrival at the ports by up to two cycles.
 
 The top holds 6 leg credits and 4 fill credits for each slice, and never has
 more than one record access outstanding in all slices together, so the slice's

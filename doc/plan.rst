@@ -96,16 +96,21 @@ Edges are counted from the ``clk`` edge that accepts a leg beat.
      - top, east
      - first header beat in the egress register
 
-The decision reaches the packer at edge 11 against a limit of 12, and the first
-header beat is valid at edge 13 after the last leg against a limit of 15, both
-with no contention. The header is not read from SRAM, which is what keeps it
-two edges behind the decision.
+The decision reaches the packer at edge 11 against a limit of 12 with no
+contention, and the first header beat is valid at edge 13 after the last leg
+against a limit of 15 with egress idle. The header is not read from SRAM,
+which is what keeps it two edges behind the decision.
 
 The latency run of the testbench measures both figures on 32 messages of one
 to twelve legs with distinct keys, at most six legs a slice and 60 cycles
 apart, so that nothing contends and egress is idle. Every one gives 11 cycles
 to the decision and 13 to the header, in both simulators and from any run of
-the same seed. The worst header path of such a message, a one-leg message
+the same seed. The run also times the headers of contended messages with
+egress idle: random keys, seven of ten legs in one slice, every leg in one
+slice, seven and eight legs to one slice on consecutive cycles with and
+without a fill to that slice among them, and such bursts with fills offered
+to that slice on every cycle. The header figure that sign-off judges is the
+worst of all of them, and the bench fails any header later than 15. The worst header path of such a message, a one-leg message
 to ``u_slice0`` after all gates have closed, is:
 
 .. list-table::
@@ -138,13 +143,21 @@ to ``u_slice0`` after all gates have closed, is:
 
 Every gate on the path opens on the valid that it carries, so the gated
 design takes the same 13 edges as the ungated one. No wait lies on this path.
-Under contention a request can wait at admission for a status slot, which a
-leg or fill holds from edge 1 to its decision at edge 10. Seven legs of a
-ten-leg message in one slice within ten cycles therefore gave 15 cycles to
-the header in Verilator and 18 in the four-state simulator (the two draw the
-loaded stimulus in a different order from one seed). The bench prints that
-figure as ``header_latency_loaded_cycles``, for information, and the
-specification now states the slot bound.
+
+Under contention the limit of 15 leaves two edges for waits after the last
+leg is taken. A leg that the port has taken must therefore not wait at
+dispatch, and a slice that falls behind must hold legs at the port instead,
+where their latency has not started. Two rules do that (see Credits and
+status slots): each slice has more status slots than a leg holds cycles, and
+the port takes a leg only while every slice has a leg credit for each leg
+that the ingress may already hold and for the next one. What is left is
+the slice's own grant order, in which a fill or record access among a
+slice's legs moves the later ones by a cycle. Legs of one key one cycle
+apart, closer than the requirements' same-key spacing of two cycles, cost a
+cycle each in the slice (see Same-key loop and write window). No rule at
+the port can see them, because a registered ready cannot see the next key,
+so a chain of such legs at the end of a message adds a cycle for each leg
+after the first.
 
 The longest wires of the pipeline are the broadcast from the dispatch register
 to the band register over ``u_slice3`` and the result from the band register
@@ -235,37 +248,47 @@ slot of the slice for each leg and fill that it sends, and stalls that link
 when the slice has none free. A slot is released when the decision reaches the
 merge at the west end (edge 11) without a status word, or when its word is
 taken on ``rej_data``. The merge holds one compact entry (key, reason, tag,
-quantity) per slot and builds the 64-bit word at the output. There are 6 slots
-a slice (``STATUS_SLOTS``), 24 in all.
+quantity) per slot and builds the 64-bit word at the output. A slot is held
+for 11 cycles even when no word follows (edge 1 to the dispatch registered at
+edge 12), and one more when a word follows with ``rej_ready`` high. There are
+12 slots a slice (``STATUS_SLOTS``), 48 in all, so that legs sent to one slice
+on every cycle never wait for a slot.
 
-A slot is held for 11 cycles even when no word follows (edge 1 to the dispatch
-registered at edge 12). With uniform keys a slice gets 0.21 legs a cycle at the
-required rate and holds 2.3 slots on average, and the link stalls whenever the
-next leg's slice has all its slots held. The effect was estimated with a short
-calculation of the dispatcher alone (uniform keys, a leg offered on each cycle,
-the link stalled while the next leg's slice has no free slot, slots held 11
-cycles, credits as above).
+Three rules keep a leg that the port has taken from waiting inside the
+block, which the header limit needs (see Pipeline):
 
-.. list-table::
-   :header-rows: 1
+* The port takes a leg only while every slice has at least three free leg
+  credits, one for each leg that the ingress register and its skid entry may
+  hold and one for the next. An assertion in the dispatcher checks that
+  every leg finds its credit at dispatch. A slice whose intake falls behind
+  keeps its credits longer, and the port then holds legs before their
+  latency starts. A long burst of legs to one slice is therefore taken at
+  about 0.6 legs a cycle instead of one.
+* A fill waits while a leg of its slice is at the dispatch head or between
+  dispatch and the return of its credit, so that it does not take one of the
+  slice's grants from them. After 16 cycles of waiting (``FILL_PATIENCE``) it
+  goes anyway, so a stream of legs cannot hold fills for good, and such a
+  fill moves the later legs of its slice by one cycle.
+* The 12 status slots cover the 11-cycle hold at one request a cycle.
 
-   * - Slots a slice
-     - Cap on one slice (requests a cycle)
-     - Estimated rate (legs a cycle)
-   * - 4
-     - 0.36
-     - 0.79
-   * - 5
-     - 0.45
-     - 0.92
-   * - 6
-     - 0.55
-     - 0.98
+With uniform keys the port rule seldom acts, because a slice gets 0.21 legs
+a cycle at the required rate and keeps about one credit out. The workload
+run gives the sustained rate with these rules (see the table of figures).
 
-Four slots would have put the sustained rate of 0.85 at risk, so
-``STATUS_SLOTS`` was raised to 6 ahead of the workload run. That run (Verilator, seed 1)
-measured 0.893 legs a cycle, and seeds 1 to 6 gave 0.876 to 0.895. The
-measured rate lies below the estimate, which modelled the dispatcher alone.
+A record access takes 9 wait states with the block idle: two edges from its
+address phase to the request (see Clocks and modes), two or three ``clk`` edges
+through the request synchronizer, the dispatch, band and slice port
+registers, the slice's pipeline and the way back to the bridge, and two or
+three ``fab_clk`` edges through the acknowledge synchronizer. Under traffic
+only its grant in the slice can wait. The intake grants in rotation, so at
+most one leg and one fill go ahead of it. A grant also waits while the
+write window is full, but no request is granted then, so nothing reads the
+banks and a held write-back lands in the next cycle, and a record access of
+the last granted key waits one cycle for the same-key spacing. That is at
+most three grants with two cycles of window wait each and one cycle of
+spacing, 10 ``clk`` cycles or 2.6 ``fab_clk`` cycles, which adds at most
+three wait states, and one more where the synchronizers' phases fall
+worst: 13 in all. The bench's runs give 9 and 10.
 
 Assembly ring and open messages
 -------------------------------
@@ -397,6 +420,10 @@ handshake.
   domain.
 * From release 1.1, CONTROL.HALT is synchronized into ``clk`` (reset to 1 by
   the main reset), and that copy back into ``fab_clk`` for STATUS.HALTED.
+* From release 2.1, the AHB slave raises a record request, and changes
+  HALT, no earlier than two ``fab_clk`` edges after sampling the bus inputs
+  that ask for it, so that its own reset synchronizer shows a fall of
+  ``fab_rst_n`` before those inputs were sampled.
 
 The plan has no multicycle or false path inside one clock.
 
@@ -982,8 +1009,8 @@ Measured sizes
      - first synthesis at 3, 4 and 6
    * - ``STATUS_SLOTS``
      - 4
-     - 6, at 0.893 legs a cycle
-     - workload run
+     - 12
+     - latency and workload runs
    * - slice core
      - 95.4 x 210.1 um
      - 94.770 x 210.33 um
@@ -1127,7 +1154,8 @@ Design:
 The bound follows from the synchronizer. The main copy is read by the leg
 decision in the cycle that accepts a leg, so a leg accepted at ``clk`` edge
 n is judged by the second stage's value after edge n-1. Counting the edges
-after the ``fab_clk`` edge E that writes ``HALT``, the first stage may miss
+after the ``fab_clk`` edge E that writes ``HALT``, two ``fab_clk`` edges after
+the write's data phase, the first stage may miss
 edge 1 (setup or metastability) but takes the new value at edge 2 at the
 latest, the second stage at edge 3, and a leg accepted at edge 4 or later
 is judged by it. The specification states three edges.
