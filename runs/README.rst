@@ -321,3 +321,35 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 on every draw
      - unchanged
+   * - :doc:`bench-repairs-1`
+     - the bench's new cases on release 2.0's RTL and on release 2.1's: cut record writes, cut CONTROL writes with legs streaming and contended headers fail on 2.0 (header 22) and pass on 2.1 (header 13)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - :doc:`risk_slice-signoff-8`
+     - release 2.0's slice built again at release 2.1, bench figures and power recorded, then SIGNOFF PASS with the release bars, 29 checks, record 27 of 27
+     - +70.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0, drc passed
+     - 3,605 um2 of cells, unchanged
+   * - :doc:`mqr_top-signoff-7`
+     - release 2.1's top from RTL, moved figures recorded, then SIGNOFF PASS with the release bars, 30 checks, record 28 of 28
+     - +50.4 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0, drc passed
+     - 4,277 um2 of cells, 128.0 of them spares
+   * - :doc:`own-checks-7`
+     - every own check on release 2.1 passes, the spare inventory among them; idle 3.31% over the workload's traffic window
+     - no negative flat slack
+     - 0
+     - boundary hold >= 44.0 at FF
+     - not applicable
+     - not applicable
+     - unchanged
