@@ -10,12 +10,13 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed and signed off. The layouts of release 2.0 are those
-of *mqr_top, sign-off run 6* and *risk_slice, sign-off run 7*, each with
-SIGNOFF PASS at its level. The pin tables were read from *mqr_top, routed
-run 2*. Its pins are those of releases 1.0 and 1.1, and release 2.0's top
-places every pin from release 1.1's list, so the tables hold for all three.
-What stays open is listed under Open items.
+Both levels are routed and signed off. The layouts of release 2.1 are those
+of *mqr_top, sign-off run 7* and *risk_slice, sign-off run 8*, each with
+SIGNOFF PASS at its level with the release bars. The pin tables were read
+from *mqr_top, routed run 2*. Its pins are those of releases 1.0 and 1.1,
+release 2.0's top places every pin from release 1.1's list, and release
+2.1's top abstract is byte for byte release 1.1's, so the tables hold for
+all four. What stays open is listed under Open items.
 
 Release 2.1
 -----------
@@ -924,11 +925,12 @@ Open items
 ----------
 
 * The release runs (``signoff run --release``) of both levels are recorded
-  in *Releases of pahang-mqr*, section Release 1.0.
-* The sign-off DRC deck runs on a drawn fifth of a die's 10 um windows. Five
-  draws at each level passed, and together checked 86 of the slice's 220
-  windows and 772 of the top's 1,440 (*DRC draws, run 2*). Antennas are not
-  checked because the kit has no antenna rules.
+  in *Releases of pahang-mqr*, one section for each release.
+* The sign-off DRC deck runs on a drawn fifth of a die's 10 um windows.
+  On release 2.1, five draws on the top passed and together checked 753 of
+  its 1,440 windows, and three on the slice 75 of its 220 (*DRC draws, run
+  3* and *run 4*). Antennas are not checked because the kit has no antenna
+  rules.
 * Legs of one key one cycle apart, closer than the requirements' same-key
   spacing of two cycles, cost the slice a cycle each, and at the end of a
   message such a chain moves the header by a cycle for each leg after the

@@ -288,7 +288,8 @@ the last granted key waits one cycle for the same-key spacing. That is at
 most three grants with two cycles of window wait each and one cycle of
 spacing, 10 ``clk`` cycles or 2.6 ``fab_clk`` cycles, which adds at most
 three wait states, and one more where the synchronizers' phases fall
-worst: 13 in all. The bench's runs give 9 and 10.
+worst: 13 in all. The bench's runs of seed 1 give 9, and 10 in ``same_key``
+(*Bench, release 2.1 repairs, run 1*).
 
 Assembly ring and open messages
 -------------------------------

@@ -1,6 +1,114 @@
 Releases of pahang-mqr
 ======================
 
+Release 2.1
+-----------
+
+Release 2.1 repairs two faults of release 2.0's top, found against the
+requirements and the interface specification. The slices do not change.
+
+* A record write or CONTROL write cut by ``fab_rst_n`` could act on data
+  that the master no longer drove: the AHB slave saw the reset only through
+  its synchronizer. The slave now raises a record request, and changes
+  ``HALT``, no earlier than two ``fab_clk`` edges after sampling the bus
+  inputs that ask for it, so a reset that fell before the sample stops
+  both. A record access takes two more wait states (9 with the block idle,
+  at most 13), and ``HALT`` takes a CONTROL write two ``fab_clk`` edges after
+  its data phase.
+* The first header beat of a burst of seven or eight legs to one slice left
+  18 cycles after the last leg, against 15: the legs were taken by the port
+  and then waited for a status slot. Each slice now has 12 status slots, the
+  port takes a leg only while every slice has three free leg credits, and a
+  fill yields to legs of its slice for up to 16 cycles. A long burst of
+  legs to one slice is taken at about 0.6 legs a cycle.
+
+What changed:
+
+* RTL: ``mqr_ahb_slave``, ``mqr_dispatch`` and ``STATUS_SLOTS`` in
+  ``mqr_pkg``. The slice's RTL is untouched.
+* Bench: a master reset by ``fab_rst_n`` drops its write data, cut record
+  and CONTROL writes with legs streaming, and every header timed with egress
+  idle held to 15, contended messages included (*Bench, release 2.1
+  repairs, run 1*).
+* The top's layout, again from RTL by the released scripts. Its LEF
+  abstract is byte for byte release 1.1's, and the slice's LEF and routed
+  DEF, built again, are byte for byte release 2.0's.
+* Documents: the interface specification states the reset, CONTROL, record
+  access and latency behaviour that the RTL has, and the points that it
+  left open.
+
+Unchanged for integration: ports, LEF pins, pin order and outlines of both
+levels, port and slice budgets, clocks, the resets' lengths and the
+bring-up sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``risk_slice``
+     - *risk_slice, sign-off run 8*, release 2.0's slice built again, bench
+       and power figures recorded, then ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 29 checks passed, record 27 of 27
+   * - ``mqr_top``
+     - *mqr_top, sign-off run 7*, moved figures recorded, then ``signoff
+       run --release`` with the slice's report in place
+     - SIGNOFF PASS with the release bars, 30 checks passed, ``levels``
+       among them, record 28 of 28
+   * - both levels
+     - *Own checks, run 7*
+     - every own check passes, the spare inventory among them
+   * - the bench
+     - *Bench, release 2.1 repairs, run 1*
+     - the new cases fail on release 2.0's RTL and pass on release 2.1's
+
+Main figures, from those runs, beside release 2.0's: setup slack +70.3 ps
+in the slice (unchanged) and +50.4 ps at the top (+78.2), hold slack +5.4
+ps and +6.4 ps (+9.3), no negative slack in flat timing at any slice copy,
+skew 29.8 ps at SS and 36.9 ps at FF, 0.892 legs a cycle, decision and
+header latency 11 and 13 cycles (the header now over contended messages
+as well; release 2.0 gave 22 on the same bench), halt bound 2 edges from
+the edge at which ``HALT`` takes the write, halted legs at 0.667 a cycle,
+idle power 3.31% of the workload's over its traffic window at TT, static IR
+drop 1.62% over both levels, SLVT 2.68% of the slice's cells and 3.56% of
+the top's, 17,493 cells at synthesis and 26,160 placed at the top, 86,639
+over all levels. The top's 912 spare cells hold 2.99% of its cell area. The
+README's table gives every target with its figure and run.
+
+Release 2.0 rebuilds from its commit like the earlier releases::
+
+   git checkout 4dc03c2     # release 2.0
+   make signoff SIGNOFF_FLAGS=--release
+
+That command was run from a clean checkout of commit 756d384, whose design
+and flow are those of 4dc03c2 (*Whole sign-off from a clean checkout, run
+3*).
+
+Open in release 2.1:
+
+* Legs of one key one cycle apart, closer than the requirements' same-key
+  spacing of two cycles, cost the slice a cycle each, and at the end of a
+  message such a chain moves the header by a cycle for each leg after the
+  first. The bench's timed headers include no such chain.
+* The slice's sign-off power is averaged over the whole bench run; its
+  configuration has no traffic window yet.
+* The metal-only stage never uses spare flops or clock gates yet, and the
+  patch generator moves one pin of an old cone at most.
+* The top's mutant survivors are 18, 23 and 93 as before, the slice's 23
+  (proved harmless by *Write-window proof, run 1*), 30, 90, 91 and 95.
+* The DRC deck checks a drawn fifth of each die's windows in a run. The
+  new top passed five draws, 753 of its 1,440 windows (421 of the 694 with
+  logic), and the slice's layout is release 2.0's, with 75 of its 220
+  windows checked (*DRC draws, run 3* and *run 4*). The windows that no
+  draw reached have not been checked.
+* SRAM timing and power rest on the kit's typical-only SRAM model.
+
+Scripts and patches of the metal-only ECO trial (*Metal-only ECO, trial
+runs 1 and 2*) ran on release 2.0's top. They stay in ``eco/`` and
+``tests/cases/eco_trial/``, outside the build and CI, and run at commit
+4dc03c2.
+
 Release 2.0
 -----------
 
@@ -403,7 +511,7 @@ link to an empty folder::
    make views        # the hand-off views of both levels
    make views-check
 
-At the head, ``make signoff`` builds and signs off release 2.0, and
+At the head, ``make signoff`` builds and signs off release 2.1, and
 release 1.0 rebuilds from its own commit (Release 2.0 above). ``SIGNOFF_FLAGS=--release`` gives the sign-off runs the
 release bars. The flow runs on four threads and repeats exactly at that
 count. On the machine that made this release the two levels' flows took

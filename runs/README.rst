@@ -353,3 +353,11 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - unchanged
+   * - :doc:`drc-draws-4`
+     - DRC draws on release 2.1's new top, all pass: 753 of 1,440 windows (421 of 694 with logic) over five draws
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
+     - unchanged

@@ -78,7 +78,8 @@ cycles. On release 2.0 it fails 27 times::
      - 8 and 9 cycles, 8 wait states
      - 10 and 10 cycles, 9 wait states
 
-Every run of the head passes in this simulator. The Verilator runs are in
+Every run of the head passes in this simulator. The longest record access
+over all runs took 9 wait states, and 10 in ``same_key``. The Verilator runs are in
 *mqr_top, sign-off run 7*.
 
 Not covered: legs of one key one cycle apart, closer than the
