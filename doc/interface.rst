@@ -732,8 +732,10 @@ the grant.
 
 The slice grants its leg, fill and record intakes in rotation, one request a
 cycle. Legs are decided in ``dsp_valid`` order and fills in ``fil_valid``
-order. Requests of one key on different ports take effect in grant order,
-which may differ from their arrival at the ports by up to two cycles.
+order. Requests of one key on different ports take effect in grant order.
+Each intake is a queue of its own, so a request can take effect before one
+of its key that reached another port earlier and still waits behind others
+in its intake.
 
 The top holds 6 leg credits and 4 fill credits for each slice, and never has
 more than one record access outstanding in all slices together, so the slice's
