@@ -40,13 +40,13 @@ module mqr_ahb_slave (
   // fab_rst_n reaches this block through a two-flop synchronizer, so a fall
   // of the pin before edge k shows here at edge k+2. Bus inputs sampled at
   // edge k therefore act no earlier than edge k+2: a record access raises its
-  // request two edges after its write data is taken, and a CONTROL write
-  // changes HALT two edges after its data phase. A reset seen by then stops
-  // both, whatever the master drove after the pin fell.
+  // request two edges after its write data is taken, and a CONTROL write of
+  // 0 clears HALT two edges after its data phase. A reset seen by then stops
+  // both, whatever the master drove after the pin fell. A write of 1 sets
+  // what the reset sets, so it needs no wait.
   logic [1:0]  access_age;                // edges since the write data was taken, up to 2
   logic [31:0] access_wdata;              // HWDATA of the pending access
-  logic [1:0]  halt_wait;                 // CONTROL write data taken one and two edges ago
-  logic [1:0]  halt_value;
+  logic [1:0]  clear_wait;                // CONTROL writes of 0 taken one and two edges ago
 
   logic ack_sync;
   logic ready_sync;
@@ -189,26 +189,28 @@ module mqr_ahb_slave (
   end
 
   // CONTROL REGISTER
-  // HALT takes the written bit two edges after the edge that ends the
-  // write's data phase. A read of CONTROL gets the last write's bit
-  // forwarded while it is on its way.
+  // A write of 1 sets HALT at the edge that ends its data phase and cancels
+  // any write of 0 still on its way. A write of 0 clears HALT two edges
+  // later. A read of CONTROL gets a clear on its way forwarded.
+  logic control_set;
+
+  assign control_set = control_write && HWDATA[0];
   assign control_value = control_write ? HWDATA[0]
-                       : halt_wait[0] ? halt_value[0]
-                       : halt_wait[1] ? halt_value[1]
+                       : (clear_wait != '0) ? 1'b0
                        : control_halt;
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       control_write <= 1'b0;
-      halt_wait <= '0;
-      halt_value <= '0;
+      clear_wait <= '0;
       control_halt <= 1'b1;
     end else begin
       control_write <= (state == IDLE) && take && control_ok && HWRITE;
-      halt_wait <= {halt_wait[0], control_write};
-      halt_value <= {halt_value[0], HWDATA[0]};
-      if (halt_wait[1]) begin
-        control_halt <= halt_value[1];
+      clear_wait <= {clear_wait[0] && !control_set, control_write && !HWDATA[0]};
+      if (control_set) begin
+        control_halt <= 1'b1;
+      end else if (clear_wait[1]) begin
+        control_halt <= 1'b0;
       end
     end
   end

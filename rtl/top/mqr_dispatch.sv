@@ -11,6 +11,8 @@ module mqr_dispatch
   input  logic                           port_take,
   input  logic                           port_first,
   input  logic                           port_last,
+  input  logic [2:0]                     port_key,           // bank, slice
+  input  logic                           port_halted,        // HALT as the port takes
   output logic                           leg_room,           // the port may take a leg next cycle
 
   // INGRESS
@@ -78,9 +80,13 @@ module mqr_dispatch
   localparam int LEG_CREDIT_W = $clog2(LEG_CREDITS + 1);
   localparam int FILL_CREDIT_W = $clog2(FILL_CREDITS + 1);
   localparam int SLOT_W = $clog2(STATUS_SLOTS + 1);
-  localparam int PORT_LEG_CREDITS = 3;  // ingress register, skid entry, next leg
-  localparam int FILL_PATIENCE = 16;    // most cycles a fill yields to legs
+  localparam int FILL_PATIENCE = 16;    // cycles a fill waits for its slice before the leg port closes
   localparam int FILL_PATIENCE_W = $clog2(FILL_PATIENCE + 1);
+  localparam int ACCESS_PATIENCE = 8;   // the same for a record access
+  localparam int ACCESS_PATIENCE_W = $clog2(ACCESS_PATIENCE + 1);
+  localparam int GRANT_ROOM = 3;        // grant cycles owed by a slice, the next leg included, below which the port takes
+  localparam int BANK_ROOM = 6;         // the same for each bank of a slice
+  localparam int BACKLOG_W = 5;
 
   // MESSAGE STATE
   logic       message_open;
@@ -98,6 +104,20 @@ module mqr_dispatch
   logic [SLICES-1:0][SLOT_W-1:0]        slots_used;
   logic [SLICES-1:0]                    cfg_pending;
   logic                                 leg_priority;
+
+  // SLICE SELECTS AND BACKLOG
+  logic [SLICES-1:0]                     leg_go;
+  logic [SLICES-1:0]                     fill_go;
+  logic [SLICES-1:0]                     cfg_go;
+  logic                                  port_counted;
+  logic                                  take_seen;   // counted leg taken at the last edge
+  logic [2:0]                            take_key;
+  logic [SLICES-1:0][BACKLOG_W-1:0]      grant_backlog;
+  logic [SLICES-1:0][1:0][BACKLOG_W-1:0] bank_backlog;
+  logic [SLICES-1:0]                     slice_calm;   // no grant cycle owed
+  logic [SLICES-1:0][1:0]                bank_calm;
+  logic                                  fill_starved;
+  logic                                  cfg_starved;
 
   // LEG DECODE
   logic       leg_first;
@@ -156,23 +176,9 @@ module mqr_dispatch
   assign open_kept = open_messages - 5'(entries_released);
 
   // The port's own start only picks between two compares, to keep it short.
-  logic              message_room;
-  logic [SLICES-1:0] credit_room;
+  logic message_room;
 
   assign message_room = port_starts ? (open_kept < 5'(OPEN_MESSAGES - 1)) : (open_kept < 5'(OPEN_MESSAGES));
-
-  // CREDIT ROOM
-  // The port also waits while any slice has fewer free leg credits than the
-  // ingress register, its skid entry and the next leg could ask of it. A slice
-  // that falls behind then holds legs at the port, before their latency counts,
-  // instead of at dispatch.
-  always_comb begin
-    for (int slice = 0; slice < SLICES; slice++) begin
-      credit_room[slice] = leg_credits[slice] >= LEG_CREDIT_W'(PORT_LEG_CREDITS);
-    end
-  end
-
-  assign leg_room = message_room && (&credit_room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,37 +218,49 @@ module mqr_dispatch
   assign leg_dispatch = leg_accept && !leg_diverted;
 
   // FILL AND ACCESS ADMISSION
-  logic cfg_accept;
+  // A fill or record access goes to its slice only while the slice owes no
+  // grant cycle and its bank at most one cycle, so that it does not take a
+  // grant or a bank cycle from legs already taken. A record access also
+  // waits while the port takes a leg for its slice. A fill does not, which
+  // keeps the port's inputs out of the fill ingress's clock gates, so a leg
+  // taken in that cycle follows the fill. One that has waited its patience
+  // closes the leg port until its slice is calm.
+  logic                       cfg_accept;
+  logic                       fill_calm;
+  logic                       cfg_calm;
+  logic [FILL_PATIENCE_W-1:0] fill_waited;
+  logic [ACCESS_PATIENCE_W-1:0] cfg_waited;
 
-  // FILL YIELD
-  // A fill waits while legs of its slice are between dispatch and their grant,
-  // so that it never takes a grant from them, but no longer than
-  // FILL_PATIENCE cycles, so that a stream of legs cannot hold it for good.
-  logic                          fill_yield;
-  logic [FILL_PATIENCE_W-1:0]    fill_waited;
-
-  assign fill_yield = ((leg_credits[fill_slice] != LEG_CREDIT_W'(LEG_CREDITS)) || (leg_valid && leg_slice == fill_slice))
-                   && (fill_waited != FILL_PATIENCE_W'(FILL_PATIENCE));
+  assign fill_calm = slice_calm[fill_slice] && bank_calm[fill_slice][fill_word[2]];
+  assign cfg_calm = slice_calm[acc_key[1:0]] && bank_calm[acc_key[1:0]][acc_key[2]]
+                 && !(port_counted && port_key[1:0] == acc_key[1:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_waited <= '0;
-    end else if (!fill_valid || fill_accept) begin
-      fill_waited <= '0;
-    end else if (fill_waited != FILL_PATIENCE_W'(FILL_PATIENCE)) begin
-      fill_waited <= fill_waited + 1'b1;
+      cfg_waited <= '0;
+    end else begin
+      if (!fill_valid || fill_accept) begin
+        fill_waited <= '0;
+      end else if (fill_waited != FILL_PATIENCE_W'(FILL_PATIENCE)) begin
+        fill_waited <= fill_waited + 1'b1;
+      end
+      if (!acc_valid || cfg_accept) begin
+        cfg_waited <= '0;
+      end else if (cfg_waited != ACCESS_PATIENCE_W'(ACCESS_PATIENCE)) begin
+        cfg_waited <= cfg_waited + 1'b1;
+      end
     end
   end
 
-  assign fill_accept = fill_valid && (fill_credits[fill_slice] != '0) && fill_slot_ok && !fill_yield;
-  assign acc_ready = records_ready;
+  assign fill_starved = fill_valid && (fill_waited == FILL_PATIENCE_W'(FILL_PATIENCE));
+  assign cfg_starved = acc_valid && (cfg_waited == ACCESS_PATIENCE_W'(ACCESS_PATIENCE));
+
+  assign fill_accept = fill_valid && (fill_credits[fill_slice] != '0) && fill_slot_ok && fill_calm;
+  assign acc_ready = records_ready && cfg_calm;
   assign cfg_accept = acc_valid && acc_ready;
 
   // SLICE SELECTS
-  logic [SLICES-1:0] leg_go;
-  logic [SLICES-1:0] fill_go;
-  logic [SLICES-1:0] cfg_go;
-
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       leg_go[slice] = leg_dispatch && (leg_slice == 2'(slice));
@@ -250,6 +268,104 @@ module mqr_dispatch
       cfg_go[slice] = cfg_accept && (acc_key[1:0] == 2'(slice));
     end
   end
+
+  // SLICE BACKLOG
+  // The port takes a leg only while no slice is behind, so that the legs
+  // ahead of the last leg of a message are granted without delaying it, and
+  // fills and record accesses wait for a calm slice. For
+  // each slice the dispatcher keeps the cycles of work that it owes to the
+  // grant and to each bank, less one a cycle. Every request takes the grant
+  // for a cycle. A bank is read by every request and written again by every
+  // leg, fill and record write, so two writers of one bank take four of its
+  // cycles, and the slice grants them at one in two cycles at best.
+  //
+  // A leg counts from the edge that takes it, unless HALT was 1 there. The
+  // room is registered, so it must hold for any key of the next leg. The leg
+  // taken at this edge is known already, and both of its outcomes are
+  // compared ahead of it.
+
+  assign port_counted = port_take && !port_halted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_seen <= 1'b0;
+    end else begin
+      take_seen <= port_counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_key <= port_key;
+  end
+
+  // Room is formed for each key that the leg at this edge may carry, and for
+  // no leg, so that the key only picks one of them.
+  logic [SLICES-1:0]             grant_free;     // room for one more leg after no leg here
+  logic [SLICES-1:0]             grant_spare;    // room for one more leg after a leg here
+  logic [SLICES-1:0][1:0]        bank_free;
+  logic [SLICES-1:0][1:0]        bank_spare;
+  logic [SLICES-1:0][1:0]        room_keyed;     // room with the leg here in that bank of that slice
+  logic                          room_unkeyed;
+  logic                          port_room;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [BACKLOG_W:0] grant_owed;
+      logic [BACKLOG_W:0] bank_owed [2];
+      grant_owed = (BACKLOG_W+1)'(grant_backlog[slice]) + (BACKLOG_W+1)'(take_seen && take_key[1:0] == 2'(slice));
+      grant_free[slice] = grant_owed < (BACKLOG_W+1)'(GRANT_ROOM);
+      grant_spare[slice] = grant_owed + 1'b1 < (BACKLOG_W+1)'(GRANT_ROOM);
+      slice_calm[slice] = (grant_owed == '0);
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_owed[bank] = (BACKLOG_W+1)'(bank_backlog[slice][bank])
+                        + ((take_seen && take_key == {1'(bank), 2'(slice)}) ? (BACKLOG_W+1)'(2) : '0);
+        bank_free[slice][bank] = bank_owed[bank] < (BACKLOG_W+1)'(BANK_ROOM);
+        bank_spare[slice][bank] = bank_owed[bank] + 2'd2 < (BACKLOG_W+1)'(BANK_ROOM);
+        bank_calm[slice][bank] = bank_owed[bank] <= (BACKLOG_W+1)'(1);
+      end
+    end
+  end
+
+  always_comb begin
+    room_unkeyed = (&grant_free) && (&bank_free);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        logic [SLICES-1:0]      grant_after;
+        logic [SLICES-1:0][1:0] bank_after;
+        grant_after = grant_free;
+        grant_after[slice] = grant_spare[slice];
+        bank_after = bank_free;
+        bank_after[slice][bank] = bank_spare[slice][bank];
+        room_keyed[slice][bank] = (&grant_after) && (&bank_after);
+      end
+    end
+  end
+
+  assign port_room = port_counted ? room_keyed[port_key[1:0]][port_key[2]] : room_unkeyed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_backlog <= '0;
+      bank_backlog <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int grant_work;
+        int bank_work [2];
+        grant_work = (grant_backlog[slice] != '0) ? int'(grant_backlog[slice]) - 1 : 0;
+        grant_work += int'(take_seen && take_key[1:0] == 2'(slice)) + int'(fill_go[slice]) + int'(cfg_go[slice]);
+        grant_backlog[slice] <= (grant_work > (1 << BACKLOG_W) - 1) ? '1 : BACKLOG_W'(grant_work);
+        for (int bank = 0; bank < 2; bank++) begin
+          bank_work[bank] = (bank_backlog[slice][bank] != '0) ? int'(bank_backlog[slice][bank]) - 1 : 0;
+          bank_work[bank] += (take_seen && take_key == {1'(bank), 2'(slice)}) ? 2 : 0;
+          bank_work[bank] += (fill_go[slice] && fill_word[2] == 1'(bank)) ? 2 : 0;
+          bank_work[bank] += (cfg_go[slice] && acc_key[2] == 1'(bank)) ? (acc_write ? 2 : 1) : 0;
+          bank_backlog[slice][bank] <= (bank_work[bank] > (1 << BACKLOG_W) - 1) ? '1 : BACKLOG_W'(bank_work[bank]);
+        end
+      end
+    end
+  end
+
+  assign leg_room = message_room && port_room && !fill_starved && !cfg_starved;
 
   // MESSAGE TRACKING
   always_ff @(posedge clk) begin
@@ -340,7 +456,9 @@ module mqr_dispatch
   logic payload_clk;
   logic gate_enable;
 
-  assign gate_enable = leg_accept || fill_accept || cfg_accept;
+  // A waiting fill or access opens the gate too, which keeps the leg port's
+  // input out of the gate's enable.
+  assign gate_enable = leg_accept || fill_valid || acc_valid;
 
   mqr_icg u_payload_gate (
     .clk       (clk),
