@@ -53,6 +53,7 @@ package mqr_ref_pkg;
   localparam int HALT_NO = 0;
   localparam int HALT_YES = 1;
   localparam int HALT_UNSURE = 2;
+  localparam int HALT_EDGES_COUNTED = 16;  // clk edges after a write of 1 at which legs are counted
 
   localparam int LINK_LEG = 0;
   localparam int LINK_FILL = 1;
@@ -246,7 +247,7 @@ package mqr_ref_pkg;
     bit tracked;        // handed to its key's orders
     mqr_window window;
     int window_place;
-    int halt_edge = -1; // clk edges after a halt write reached HALT, 1 to 8, else -1
+    int halt_edge = -1; // clk edges after the data phase of a write of 1 that set HALT, else -1
 
     // fill
     bit side;
@@ -745,8 +746,8 @@ package mqr_ref_pkg;
     longint halted_words;
     longint halted_legs;
     longint window_legs;
-    int halt_bound = 0;        // most edges after a halt write reached HALT at which a leg was sent to its slice
-    longint halt_edge_legs[9]; // legs accepted at each of those edges
+    int halt_bound = 0;  // latest clk edge after a write of 1 at which a leg was sent to its slice
+    longint halt_edge_legs[HALT_EDGES_COUNTED + 1];  // legs accepted at each of those edges
     int decision_latency_worst = -1;
     int decision_latency_best = -1;
     int decision_latency_base = -1;  // lone leg, once measured
@@ -825,7 +826,7 @@ package mqr_ref_pkg;
       else if (e.previous == null || e.previous.halted == 0) e.halted = e.copy;
       else e.halted = -1;
       e.halt_edge = halt_edge;
-      if (halt_edge > 0 && halt_edge <= 8) halt_edge_legs[halt_edge]++;
+      if (halt_edge > 0 && halt_edge <= HALT_EDGES_COUNTED) halt_edge_legs[halt_edge]++;
       if (e.halted == 1) halted_legs++;
 
       // window of a change

@@ -240,7 +240,8 @@ module mqr_tb;
   // TRADING HALT
   // A write to CONTROL or an AHB reset changes HALT in the AHB domain. The main copy
   // takes the new value within a window of clk edges, and legs accepted inside it are
-  // judged by what the model sees of them afterwards.
+  // judged by what the model sees of them afterwards. A write of 1 counts from the edge
+  // that ends its data phase, a write of 0 from the edge at which HALT takes it.
   class halt_change;
     real start = -1;   // fab_clk edge at which HALT takes the value, -1 until it has passed
     real anchor = -1;  // edge that the window counts from, -1 until known
@@ -249,19 +250,22 @@ module mqr_tb;
     bit by_write;
   endclass
 
-  localparam int WRITE_TO_HALT_EDGES = 2;  // after the edge that ends the write's data phase
+  localparam int WRITE_TO_HALT_EDGES = 2;  // writes of 0, after the edge that ends the data phase
   localparam int RESET_TO_HALT_EDGES = 3;  // edges that sample fab_rst_n low, the last one included
 
   bit control_value = 1;
+  real last_set_ns = -1;  // data phase end of the latest write of 1
+  int zero_writes_dropped = 0;
+  int control_cut = 0;  // reset edge that may end a cut CONTROL write's data phase, 0 for none
   halt_change halt_pending[$];
   halt_change halt_arriving[$];
   halt_change reset_change;
-  longint legs_before_reset_halt;  // taken by the old value between a fall and its HALT edge
+  longint legs_before_reset_halt;  // taken between a fall and its HALT edge, not yet halted
   bit halt_settled = 1;
   mqr_window halt_window;
   halt_change window_change;
   int window_edges;
-  int halt_write_edges = -1;  // clk edges since the latest halt write reached HALT, while it governs, up to 8
+  int halt_write_edges = -1;  // clk edges since the data phase of the write of 1 that governs, up to 16
   bit halt_write_reached;
   int halt_writes_reached;
   longint halted_taken;
@@ -276,15 +280,29 @@ module mqr_tb;
   bit [2:0] halted_recent;
   int rej_high_edges;
 
+  // Called at the edge that ends the write's data phase. A write of 1 acts there and drops
+  // every write of 0 still on its way, so HALT stays 1.
   function automatic void control_write(bit value);
     halt_change change;
+    halt_change kept[$];
     change = new;
-    change.edges_left = WRITE_TO_HALT_EDGES;
     change.value = value;
     change.by_write = 1;
     control_value = value;
+    if (value) begin
+      foreach (halt_pending[i])
+        if (!(halt_pending[i].by_write && halt_pending[i].start < 0)) kept.push_back(halt_pending[i]);
+      halt_pending = kept;
+      zero_writes_dropped += halt_arriving.size();
+      halt_arriving.delete();
+      change.start = $realtime;
+      change.anchor = $realtime;
+      last_set_ns = $realtime;
+    end else begin
+      change.edges_left = WRITE_TO_HALT_EDGES;
+      halt_arriving.push_back(change);
+    end
     halt_pending.push_back(change);
-    halt_arriving.push_back(change);
   endfunction
 
   // main copy over a span
@@ -390,7 +408,7 @@ module mqr_tb;
         halt_window = null;
       end
     end
-    if (halt_write_edges >= 0) halt_write_edges = (halt_write_edges < 8) ? halt_write_edges + 1 : -1;
+    if (halt_write_edges >= 0) halt_write_edges = (halt_write_edges < HALT_EDGES_COUNTED) ? halt_write_edges + 1 : -1;
 
     // copy after this edge
     if (!rst_n) copy = (rst_low_edges >= 5) ? 1 : 2;
@@ -420,7 +438,7 @@ module mqr_tb;
         halted_taken++;
         halted_now = 1;
       end
-      if (reset_change != null && halt == HALT_NO) legs_before_reset_halt++;
+      if (reset_change != null && halt != HALT_YES) legs_before_reset_halt++;
       if (halt_write_edges > 0 && !halt_write_reached) begin
         halt_write_reached = 1;
         halt_writes_reached++;
@@ -593,6 +611,10 @@ module mqr_tb;
     return {1'b0, key, field, 2'b00};
   endfunction
 
+  function automatic bit control_write_op(ahb_op_t op);
+    return op.sel && op.trans[1] && op.write && op.size == 2 && op.addr == CONTROL_ADDR;
+  endfunction
+
   function automatic bit record_access(ahb_op_t op);
     return op.sel && op.trans[1] && op.size == 2 && op.addr[1:0] == 0 && !op.addr[16] && !(op.write && op.addr[4:3] == 2'b11);
   endfunction
@@ -737,8 +759,17 @@ module mqr_tb;
       fab_low_edges++;
       fab_high_edges = 0;
       if (fab_low_edges >= 5) fab_armed = 1;
-      if (fab_low_edges == RESET_TO_HALT_EDGES && reset_change != null) begin
+      // The slave sees the reset edges late, so a CONTROL write whose data phase ends at
+      // the first or second edge of the reset can still take HWDATA, and a 1 taken there
+      // sets HALT at once. The reset's own HALT edge still anchors the window. A fall made
+      // on an edge may reach the monitor there while the slave still takes the address phase.
+      if (fab_low_edges == 1)
+        control_cut = (data_active && control_write_op(data_op)) ? 1
+                      : (address_active && control_write_op(address_op) && HSEL === 1'b1 && HTRANS === NONSEQ) ? 2 : 0;
+      if (fab_low_edges == control_cut && reset_change != null && reset_change.start < 0 && HWDATA[0] === 1'b1)
         reset_change.start = now;
+      if (fab_low_edges == RESET_TO_HALT_EDGES && reset_change != null) begin
+        if (reset_change.start < 0) reset_change.start = now;
         reset_change.anchor = now;
         reset_change = null;
       end
@@ -1157,9 +1188,6 @@ module mqr_tb;
   endtask
 
   function automatic void finish_run();
-    // Only runs with legs at each of the first four edges after a halt write reached HALT print the bound.
-    if (model.halt_edge_legs[1] > 0 && model.halt_edge_legs[2] > 0 && model.halt_edge_legs[3] > 0 && model.halt_edge_legs[4] > 0)
-      $display("FIGURE halt_bound_cycles %0d", model.halt_bound);
     $display("FIGURE cycles %0d", cycle);
     $display("STATS legs=%0d fills=%0d words=%0d beats=%0d frames=%0d survivors=%0d record_accesses=%0d errors=%0d",
              model.legs_in, model.fills_in, model.words_out, model.beats_out, model.frames_out, model.survivors_out,
@@ -1464,7 +1492,8 @@ module mqr_tb;
       clk_wait(60);
     end
     drain();
-    expect_figure("headers timed with egress idle under contention", header_loaded_count, 16 + 24 + 8);
+    one_bank_headers();
+    expect_figure("headers timed with egress idle under contention", header_loaded_count, 16 + 24 + 8 + ONE_BANK_MESSAGES);
 
     // Every header above is timed with egress idle, contended ones included.
     $display("FIGURE decision_latency_cycles %0d", model.decision_latency_worst);
@@ -1474,6 +1503,76 @@ module mqr_tb;
     if (model.decision_latency_worst < 0 || header_clean_worst < 0 || header_loaded_worst < 0)
       mismatch("latency", "measured", "no timed leg or header seen");
     halt_and_credits();
+  endtask
+
+  // ONE BANK OF ONE SLICE
+  // Messages of 12 to 48 legs of distinct keys that share key[2:0], so that every leg
+  // writes one bank of one slice, offered back to back with egress idle. Each size comes
+  // alone, with one fill to that slice, with fills to that slice on every cycle and with
+  // record accesses to that bank back to back, in each bank.
+  localparam int BANK_ONE_FILL = 1;
+  localparam int BANK_FILLS = 2;
+  localparam int BANK_ACCESSES = 3;
+  localparam int ONE_BANK_MESSAGES = 32;
+
+  bit offering = 0;
+
+  task automatic offer_fills(bit [10:0] keys[$], int message);
+    mqr_rng draw = new(64'(seed) ^ 64'h00f1_0000_00f1 ^ 64'(message));
+    while (offering) begin
+      if (fill_queue.size() < 2) send_fill(keys[draw.range(0, keys.size() - 1)], draw.chance(1, 2), 24'(draw.range(1, 999)));
+      @(posedge clk);
+    end
+  endtask
+
+  // Writes leave clip and collar at 0, so that the reject legs later in this run still fail.
+  task automatic offer_accesses(bit [10:0] keys[$], int message);
+    mqr_rng draw = new(64'(seed) ^ 64'h00ac_0000_00ac ^ 64'(message));
+    bit [2:0] writable[4] = '{0, 1, 4, 5};
+    while (offering) begin
+      if (ahb_queue.size() < 2) begin
+        bit [10:0] target = keys[draw.range(0, keys.size() - 1)];
+        if (draw.chance(1, 2)) void'(ahb_push(0, field_addr(target, 3'(draw.range(0, 7))), 0));
+        else void'(ahb_push(1, field_addr(target, writable[draw.range(0, 3)]), 32'(draw.next())));
+      end
+      @(posedge fab_clk);
+    end
+  endtask
+
+  task automatic one_bank_headers();
+    int sizes[4] = '{12, 16, 32, 48};
+    // every variant in every slice, and each size and variant in both banks over two rounds
+    for (int message = 0; message < ONE_BANK_MESSAGES; message++) begin
+      int variant = message % 4;
+      int size = sizes[(message / 4) % 4];
+      int round = message / 16;
+      int slice = (message / 4 + variant + 2 * round) % 4;
+      int bank = (message / 4 + variant + round) % 2;
+      bit [10:0] keys[$];
+      bit [10:0] others[$];
+      while (keys.size() < size + 4) begin
+        bit [10:0] key = slice_key(slice, bank);
+        if (!(key inside {keys})) keys.push_back(key);
+      end
+      others = keys[size:$];
+      keys = keys[0:size - 1];
+
+      // An access crosses to clk for some 40 cycles, so the first one starts a random
+      // time ahead of the legs and its grants fall at different places in the message.
+      offering = 1;
+      if (variant == BANK_ACCESSES) begin
+        fork offer_accesses({keys, others}, message); join_none
+        clk_wait(rng.range(0, 40));
+      end
+      for (int j = 0; j < size; j++)
+        send_leg(cancel_leg(keys[j], j == 0, j == size - 1), 0, 0, -1, (j == size - 1) ? HEADER_LOADED : HEADER_UNTIMED);
+      if (variant == BANK_ONE_FILL)
+        send_fill(others[rng.range(0, 3)], rng.chance(1, 2), 24'(rng.range(1, 999)), rng.range(0, size + size / 2));
+      if (variant == BANK_FILLS) fork offer_fills(others, message); join_none
+      while (leg_queue.size() > 0 || leg_valid) @(posedge clk);
+      offering = 0;
+      drain(40);
+    end
   endtask
 
   // Halted legs take no credit and no status slot, so after the clear each slice again
@@ -2192,7 +2291,8 @@ module mqr_tb;
   // One-leg messages are offered on every clk cycle while a write to CONTROL is cut by
   // fab_rst_n, from the cycle of its address phase to the second cycle after its data
   // phase. A cut write of 1 with HALT at 1 must leave every leg halted. A cut write of 0
-  // with HALT at 0 must halt no leg before the reset itself sets HALT.
+  // with HALT at 0 must halt no leg before the reset itself sets HALT, unless the slave
+  // ends its data phase on a 1 that the master drove from the fall.
   bit streaming = 0;
 
   task automatic stream_legs(bit rejected);
@@ -2801,7 +2901,92 @@ module mqr_tb;
     drain();
     for (int place = 1; place <= 4; place++)
       if (model.halt_edge_legs[place] == 0)
-        mismatch($sformatf("legs accepted at edge %0d after a halt write reached HALT", place), "at least one", "none");
+        mismatch($sformatf("legs accepted at clk edge %0d after the data phase of a write of 1", place), "at least one", "none");
+    halt_at_full_rate();
+  endtask
+
+  // WRITES OF 1 AT FULL RATE
+  // A one-leg message of a fresh key is offered on every clk cycle from a few cycles ahead
+  // of each write of 1 until 16 edges after its data phase, with the writes at random
+  // phases of the two clocks. The halt bound figure comes from these writes alone. Every
+  // fourth round also writes 0 and 1 back to back while halted, and no leg may be sent.
+  int fresh_count = 0;
+
+  // An odd stride visits every key once in 2048 legs.
+  task automatic stream_fresh_legs();
+    mqr_rng draw = new(64'(seed) ^ 64'h0051_0000_0051 ^ 64'(fresh_count));
+    while (streaming) begin
+      if (leg_queue.size() < 2) begin
+        send_leg(make_leg(11'(fresh_count * 1213 + 77), 32'(draw.next()), 32'(draw.next()), 0, 0, 1, 1));
+        fresh_count++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic halt_at_full_rate();
+    int writes = 32;
+    int quarters[4] = '{0, 0, 0, 0};
+    int dropped;
+    void'($value$plusargs("halt_writes=%d", writes));
+    set_halt(0);
+    drain();
+    model.halt_bound = 0;
+    foreach (model.halt_edge_legs[i]) model.halt_edge_legs[i] = 0;
+
+    for (int round = 0; round < writes; round++) begin
+      real data_end;
+      real offset;
+      int lead = rng.range(1, 6);
+      fab_wait(rng.range(1, 16));
+      void'(ahb_watch(ahb_push(1, CONTROL_ADDR, 1)));
+      wait (watch_drive_ns >= 0);
+
+      // A zero-wait write ends its data phase two fab_clk edges after its address is driven.
+      data_end = watch_drive_ns + 2.0 * fab_period;
+      #(data_end - lead * clk_period - $realtime);
+      streaming = 1;
+      fork stream_fresh_legs(); join_none
+      // phase against clk
+      #(data_end - $realtime);
+      @(posedge clk);
+      offset = ($realtime - data_end) / clk_period;
+      quarters[(offset >= 1.0) ? 3 : int'($floor(offset * 4.0))]++;
+      #(data_end + 16.5 * clk_period - $realtime);
+      if (last_set_ns < data_end - 0.001 || last_set_ns > data_end + 0.001)
+        mismatch($sformatf("data phase of write of 1 number %0d to CONTROL", round), $sformatf("ending at %0.3f ns", data_end),
+                 $sformatf("%0.3f ns", last_set_ns));
+
+      // write of 0 cancelled by a write of 1
+      if (round % 4 == 3) begin
+        dropped = zero_writes_dropped;
+        void'(ahb_push(1, CONTROL_ADDR, 0));
+        void'(ahb_push(1, CONTROL_ADDR, 1));
+        ahb_quiet();
+        fab_wait(WRITE_TO_HALT_EDGES + 1);
+        clk_wait(8);
+        expect_figure($sformatf("writes of 0 cancelled on their way to HALT in round %0d", round),
+                      zero_writes_dropped - dropped, 1);
+      end
+      streaming = 0;
+      drain(40);
+      set_halt(0);
+    end
+
+    // edges and phases covered
+    for (int place = 1; place <= 4; place++)
+      if (model.halt_edge_legs[place] == 0)
+        mismatch($sformatf("legs at full rate accepted at clk edge %0d after the data phase of a write of 1", place),
+                 "at least one", "none");
+    foreach (quarters[i])
+      if (quarters[i] == 0)
+        mismatch($sformatf("writes of 1 ending their data phase in quarter %0d of the clk cycle before an edge", i),
+                 "at least one", "none");
+    $display("STATS halt_writes=%0d phase_quarters=%0d,%0d,%0d,%0d edge_legs=%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d,%0d",
+             writes, quarters[0], quarters[1], quarters[2], quarters[3], model.halt_edge_legs[1], model.halt_edge_legs[2],
+             model.halt_edge_legs[3], model.halt_edge_legs[4], model.halt_edge_legs[5], model.halt_edge_legs[6],
+             model.halt_edge_legs[7], model.halt_edge_legs[8], model.halt_edge_legs[9], model.halt_edge_legs[10]);
+    $display("FIGURE halt_bound_cycles %0d", model.halt_bound);
   endtask
 
   initial begin
