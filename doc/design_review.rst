@@ -166,14 +166,16 @@ records and not here.
      - minor
      - The figure that sign-off reads is the worst over every header timed
        with egress idle, contended messages included, and the bench fails a
-       header later than 15. Twelve status slots a slice, the port's credit
-       rule and the fills' yield keep a leg that the port has taken from
-       waiting inside the block (*Plan of pahang-mqr*, section Credits and
-       status slots). The uncontended headers must be equal over all 32. The
-       plan gives the cycle account of the worst header path, which has no
-       wait on it.
-     - latency (seven and eight legs to one slice, fills among them),
-       repeated from its seed in both simulators
+       header later than 15. Twelve status slots a slice, the port's rule on
+       the work that each slice owes its grant and banks, and fills and
+       record accesses that wait for a calm slice keep a leg that the port
+       has taken from waiting inside the block (*Plan of pahang-mqr*,
+       section Credits and status slots). The uncontended headers must be
+       equal over all 32. The plan gives the cycle account of the worst
+       header path, which has no wait on it.
+     - latency (seven and eight legs to one slice, fills among them; 12 to
+       48 legs to one bank of one slice, alone, with fills and with record
+       accesses), repeated from its seed in both simulators
    * - R2-2
      - With clocks running and no traffic the standard-cell power was 18.9%
        of the workload's against 15%, because the top's 5,327 registers were

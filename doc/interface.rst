@@ -340,11 +340,23 @@ order. The first leg of a message whose entry is still held, by the message
 block until that entry is free. While it waits, ``leg_ready`` falls once the
 ingress register and its skid entry are full.
 
-``leg_ready`` is also low while any slice has fewer than three of its six leg
-credits free (see Slice ports), so that every leg taken at the port finds its
-credit at dispatch. A slice that falls behind therefore holds legs at the
-port, before their latency counts, and a long burst of legs to one slice is
-taken at about 0.6 legs a cycle.
+``leg_ready`` is also low while a slice may be behind. For every slice the
+block counts the cycles of work that the requests sent to it still owe its
+grant and each of its two SRAM banks, less one a cycle (*Plan of
+pahang-mqr*, section Credits and status slots). The port takes a leg only
+while that work, with the leg taken in the same cycle and a next leg of any
+key, stays within 2 cycles of the grant and 5 cycles of each bank. A slice
+that falls behind therefore holds legs at the port, before their latency
+counts. A long burst of legs to one slice is taken at about 0.75 legs a
+cycle, and one to a single bank of one slice at 0.5, the rate at which the
+slice can read and write them back.
+
+A fill or record access is sent to its slice only while the slice owes no
+grant cycle and the request's bank at most one cycle, so that it does not
+take a grant or a bank cycle from legs taken earlier. A record access also
+waits in a cycle in which the port takes a leg for its slice. A fill that has waited 16 cycles,
+or a record access that has waited 8, holds ``leg_ready`` low until its
+slice has run down.
 
 Fills and record accesses go on while ``mac_ready`` is low, and only legs
 wait for the MAC.
@@ -358,10 +370,9 @@ contention, its decision reaches the packer at edge 11. The limit is 12.
 The first header beat of a message is valid at edge 13 after the edge that
 accepts its last leg, with egress idle (``mac_ready`` and ``rej_ready`` high,
 no earlier frame left to send), also when its legs contend for one slice
-with each other and with fills. The limit is 15. A fill or record access
-granted in a slice between its last legs can move the header by an edge,
-and legs of one key one cycle apart, closer than the same-key spacing of two
-cycles, cost a cycle each (see Ordering). For a message closed by the next
+with each other, with fills and with record accesses. The limit is 15. Legs
+of one key one cycle apart, closer than the same-key spacing of two cycles,
+cost a cycle each (see Ordering). For a message closed by the next
 message's first leg, the latency counts from that leg's acceptance.
 
 With ``rej_ready`` and ``mac_ready`` high, a leg taken by the port waits
@@ -370,11 +381,10 @@ entry. Slots free as decisions and status words leave, one word a cycle.
 Rows and entries free as frames leave, so behind a long frame a leg can wait
 for up to that frame's length (514 beats at 256 survivors). Without those
 waits a leg is decided by edge 11, plus one edge for each cycle in which its
-slice grants a fill or record access ahead of it, holds a full write window
-or spaces a leg of its key. A fill waits at dispatch for at most 16 cycles
-while legs of its slice are in flight (*Plan of pahang-mqr*, section
-Credits and status slots), and a record access takes at most 13 wait states
-(see AHB-Lite slave).
+slice grants another request ahead of it, holds a full write window or
+spaces a leg of its key. A fill waits at dispatch for at most 23 cycles
+(*Plan of pahang-mqr*, section Credits and status slots), and a record
+access takes at most 17 wait states (see AHB-Lite slave).
 
 The sustained rate is at least 0.85 legs a cycle on the workload of the plan
 (messages of 16 to 64 legs, keys uniform, a third of legs changed,
@@ -406,15 +416,17 @@ later legs are halted too, even when the halt is cleared before they arrive,
 so that a frame never leaves out a leg from its middle. The next message is
 judged as usual.
 
-Let E be the ``fab_clk`` edge at which ``HALT`` takes the value of a write to
-CONTROL, the second ``fab_clk`` edge after the edge that ends the write's data
-phase (see AHB-Lite slave). A leg accepted at the fourth rising ``clk`` edge
-after E or later is judged by the written value (a leg of a message that is
-already halted stays halted). A leg accepted at one of the first three edges
-after E may be judged by either value. Within one change the judgement
-switches once, so when one leg is judged by the new value every later leg is
-too. The halt that a ``fab_rst_n`` reset starts is counted the same way from
-the edge at which ``HALT`` becomes 1 (see Resets).
+Let E be the ``fab_clk`` edge that ends the data phase of a write to
+CONTROL. ``HALT`` takes a write of 1 at E, and a write of 0 at the second
+``fab_clk`` edge after E (see AHB-Lite slave). A leg accepted at the fourth
+rising ``clk`` edge after the edge at which ``HALT`` takes the value, or
+later, is judged by the written value (a leg of a message that is already
+halted stays halted). A leg accepted at one of the first three edges may be
+judged by either value. Within one change the judgement switches once, so
+when one leg is judged by the new value every later leg is too. A write of
+1 therefore halts every leg accepted from the fourth ``clk`` edge after E.
+The halt that a ``fab_rst_n`` reset starts is counted the same way from the
+edge at which ``HALT`` becomes 1 (see Resets).
 
 Halted legs use the over-length words' path. They need no slice credit and no
 status slot, only room in that path's two-entry FIFO, whose count includes a
@@ -493,12 +505,14 @@ Unused read bits are 0, and unused write bits are ignored.
 
 STATUS and CONTROL take zero-wait OKAY accesses. STATUS returns READY and
 HALTED as they stand at the edge that ends the read's address phase. A write
-to CONTROL takes effect at the second ``fab_clk`` edge after the edge that
-ends its data phase, and a read of CONTROL returns the value of the last
-write, also when it directly follows that write. A record access takes wait
-states while it crosses to ``clk`` and back: 9 with the block idle, and at
-most 13 under any traffic, because in its slice it waits for at most one leg
-and one fill grant and for write-window room (*Plan of pahang-mqr*, section
+of 1 to CONTROL sets ``HALT`` at the edge that ends its data phase and
+cancels a write of 0 that is still on its way. A write of 0 clears ``HALT``
+at the second ``fab_clk`` edge after that edge (see Resets). A read of
+CONTROL returns the value of the last write, also when it directly follows
+that write. A record access takes wait states while it crosses to ``clk``
+and back: 9 with the block idle, and at most 17 under any traffic, because
+it waits at dispatch until its slice has run down and then in its slice for
+at most two grants and for write-window room (*Plan of pahang-mqr*, section
 Credits and status slots). The slave takes a record write's data at the first
 edge of its data phase, and the master holds ``HWDATA`` through the wait
 states, as AHB-Lite requires. ``HRDATA`` is defined only in the last cycle of
@@ -520,12 +534,14 @@ to its idle value during its reset (valid and ready low, ``HREADYOUT`` high,
 ``HRESP`` OKAY), from the fifth edge of its clock after the reset pin falls at
 the latest.
 
-The AHB slave raises a record access's request to ``clk``, and changes
+The AHB slave raises a record access's request to ``clk``, and clears
 ``HALT``, no earlier than two ``fab_clk`` edges after it samples the bus
 inputs that ask for it. By then the synchronizer shows a fall of
 ``fab_rst_n`` before the sample, and the reset stops both. So no bus input
 sampled at an edge after ``fab_rst_n`` has fallen starts or completes a
-record access or changes ``HALT``, whatever the master drives from the fall.
+record access or clears ``HALT``, whatever the master drives from the fall.
+A write of 1 to CONTROL sets ``HALT`` at once, because the reset sets it
+too.
 
 After ``rst_n`` rises, ``leg_ready`` and ``fill_ready`` rise once the records
 are cleared, 256 to 300 ``clk`` cycles later. After ``fab_rst_n`` rises, the
@@ -555,8 +571,11 @@ slave takes a transfer from the third ``fab_clk`` edge on.
        meets an edge), so quoting stops (see Trading halt) until a write of 0.
        A lost control plane thus halts trading. A record access or CONTROL
        write that is under way may take effect or not, and is not reported.
-       One that takes effect carries the data that the master drove before
-       the fall. The first access after release is served correctly,
+       A record access that takes effect carries the data that the master
+       drove before the fall. A CONTROL write that ends its data phase at
+       the first or second edge after the fall may set ``HALT`` there, up
+       to two edges before the reset does, whatever the master drives, and
+       no cut write clears ``HALT``. The first access after release is served correctly,
        and READY and HALTED keep following the main domain, because their
        synchronizers are not reset by ``fab_rst_n``. Fills, record accesses
        and legs accepted before the halt takes effect are not affected.

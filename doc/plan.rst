@@ -146,13 +146,12 @@ design takes the same 13 edges as the ungated one. No wait lies on this path.
 
 Under contention the limit of 15 leaves two edges for waits after the last
 leg is taken. A leg that the port has taken must therefore not wait at
-dispatch, and a slice that falls behind must hold legs at the port instead,
-where their latency has not started. Two rules do that (see Credits and
-status slots): each slice has more status slots than a leg holds cycles, and
-the port takes a leg only while every slice has a leg credit for each leg
-that the ingress may already hold and for the next one. What is left is
-the slice's own grant order, in which a fill or record access among a
-slice's legs moves the later ones by a cycle. Legs of one key one cycle
+dispatch or in its slice's intake, and a slice that falls behind must hold
+legs at the port instead, where their latency has not started. The rules
+of Credits and status slots do that: each slice has more status slots than
+a leg holds cycles, the port takes a leg only while no slice owes more work
+than it can do within two cycles of the next leg's arrival, and fills and
+record accesses wait for their slice to run down. Legs of one key one cycle
 apart, closer than the requirements' same-key spacing of two cycles, cost a
 cycle each in the slice (see Same-key loop and write window). No rule at
 the port can see them, because a registered ready cannot see the next key,
@@ -254,42 +253,64 @@ edge 12), and one more when a word follows with ``rej_ready`` high. There are
 12 slots a slice (``STATUS_SLOTS``), 48 in all, so that legs sent to one slice
 on every cycle never wait for a slot.
 
-Three rules keep a leg that the port has taken from waiting inside the
+A slice grants at most one request a cycle, and each of its two banks
+serves one read or one write a cycle. Every leg, fill and record access
+reads its bank once, and every leg, fill and record write writes it back
+once more, in a cycle in which that bank is not read. Legs that all fall
+into one bank are therefore granted at one in two cycles at best, and the
+port must not take them faster than that. Three rules keep a leg that the port has taken from waiting inside the
 block, which the header limit needs (see Pipeline):
 
-* The port takes a leg only while every slice has at least three free leg
-  credits, one for each leg that the ingress register and its skid entry may
-  hold and one for the next. An assertion in the dispatcher checks that
-  every leg finds its credit at dispatch. A slice whose intake falls behind
-  keeps its credits longer, and the port then holds legs before their
-  latency starts. A long burst of legs to one slice is therefore taken at
-  about 0.6 legs a cycle instead of one.
-* A fill waits while a leg of its slice is at the dispatch head or between
-  dispatch and the return of its credit, so that it does not take one of the
-  slice's grants from them. After 16 cycles of waiting (``FILL_PATIENCE``) it
-  goes anyway, so a stream of legs cannot hold fills for good, and such a
-  fill moves the later legs of its slice by one cycle.
+* The dispatcher keeps, for each slice, the cycles of work still owed to its
+  grant and to each of its banks: a request owes the grant one cycle and its
+  bank one, and a writer one more to its bank. A leg counts from the edge
+  that takes it (not when ``HALT`` judged it halted), a fill or record access
+  from its dispatch, and every count falls by one a cycle. The port takes a
+  leg only while, with the leg taken at that edge counted, no slice owes its
+  grant more than 2 cycles and no bank more than 5 before the next leg
+  (``GRANT_ROOM`` 3 and ``BANK_ROOM`` 6 in ``mqr_dispatch``). The ready is
+  registered, so the rule holds for any key of the next leg, and both
+  outcomes of the leg at the port's edge are formed ahead of its key. Legs
+  of one bank then enter at about the rate at which the slice takes them, a
+  long burst to one slice at about 0.75 a cycle and to one bank at 0.5. An
+  assertion in the dispatcher checks that every leg finds its credit at
+  dispatch.
+* A fill or record access goes to its slice only while the slice owes its
+  grant nothing and the request's bank at most one cycle. It then reaches
+  the slice after the legs taken before it and takes no grant or bank cycle
+  from them. A record access also waits at an edge at which the port takes
+  a leg for its slice. A fill does not, because the port's inputs would
+  then reach the fill ingress's clock gates, whose clock is early, so a leg
+  taken at that edge follows the fill into the slice. A fill that has
+  waited 16 cycles (``FILL_PATIENCE``), or a record access that has waited
+  8 (``ACCESS_PATIENCE``), holds the port closed until its slice is calm,
+  so a stream of legs cannot hold either for good. After the port closes,
+  at most one more leg is taken, so a bank owes at most 7 cycles, and the
+  owed work runs down to one cycle within six more. A fill therefore waits
+  at most 23 cycles at dispatch and a record access 15.
 * The 12 status slots cover the 11-cycle hold at one request a cycle.
 
 With uniform keys the port rule seldom acts, because a slice gets 0.21 legs
-a cycle at the required rate and keeps about one credit out. The workload
-run gives the sustained rate with these rules (see the table of figures).
+a cycle at the required rate and a bank about 0.1. The workload run gives
+the sustained rate with these rules (see the table of figures).
 
 A record access takes 9 wait states with the block idle: two edges from its
 address phase to the request (see Clocks and modes), two or three ``clk`` edges
 through the request synchronizer, the dispatch, band and slice port
 registers, the slice's pipeline and the way back to the bridge, and two or
 three ``fab_clk`` edges through the acknowledge synchronizer. Under traffic
-only its grant in the slice can wait. The intake grants in rotation, so at
-most one leg and one fill go ahead of it. A grant also waits while the
-write window is full, but no request is granted then, so nothing reads the
-banks and a held write-back lands in the next cycle, and a record access of
-the last granted key waits one cycle for the same-key spacing. That is at
-most three grants with two cycles of window wait each and one cycle of
-spacing, 10 ``clk`` cycles or 2.6 ``fab_clk`` cycles, which adds at most
-three wait states, and one more where the synchronizers' phases fall
-worst: 13 in all. The bench's runs of seed 1 give 9, and 10 in ``same_key``
-(*Bench, release 2.1 repairs, run 1*).
+it waits at dispatch for its slice to run down, at most 15 ``clk`` cycles
+(see the rules above), and then for its grant in the slice. The intake
+grants in rotation, so at most one leg and one fill go ahead of it. A grant
+also waits while the write window is full, but no request is granted then,
+so nothing reads the banks and a held write-back lands in the next cycle,
+and a record access of the last granted key waits one cycle for the
+same-key spacing. That is at most three grants with two cycles of window
+wait each and one cycle of spacing, 10 ``clk`` cycles. The 25 ``clk``
+cycles are 6.5 ``fab_clk`` cycles, which add at most seven wait states, and
+one more where the synchronizers' phases fall worst: 17 in all. The bench's
+runs of seed 1 give at most 13, in ``same_key`` (*Bench, release 2.2
+repairs, run 1*).
 
 Assembly ring and open messages
 -------------------------------
@@ -421,10 +442,12 @@ handshake.
   domain.
 * From release 1.1, CONTROL.HALT is synchronized into ``clk`` (reset to 1 by
   the main reset), and that copy back into ``fab_clk`` for STATUS.HALTED.
-* From release 2.1, the AHB slave raises a record request, and changes
-  HALT, no earlier than two ``fab_clk`` edges after sampling the bus inputs
-  that ask for it, so that its own reset synchronizer shows a fall of
-  ``fab_rst_n`` before those inputs were sampled.
+* The AHB slave raises a record request, and clears HALT, no earlier than
+  two ``fab_clk`` edges after sampling the bus inputs that ask for it, so
+  that its own reset synchronizer shows a fall of ``fab_rst_n`` before those
+  inputs were sampled. A write of 1 sets HALT at the edge that ends its data
+  phase, because the reset sets HALT too, and cancels a clear still on its
+  way.
 
 The plan has no multicycle or false path inside one clock.
 
@@ -1121,8 +1144,9 @@ function.
 Design:
 
 * AHB slave: CONTROL at 0x10004 with ``HALT`` in a ``fab_clk`` flop, set by
-  the fab reset and written at the edge that ends a write's data phase. A
-  read right after the write is forwarded the written value. STATUS bit 1
+  the fab reset and by a write of 1 at the edge that ends its data phase. A
+  write of 0 clears it two edges later (see Clocks and modes). A read right
+  after the write is forwarded the written value. STATUS bit 1
   reads the main copy through a second synchronizer, not reset by
   ``fab_rst_n`` for the same reason as READY's.
 * Main copy: a two-flop ``mqr_sync`` on the free-running ``clk``, reset to
@@ -1155,8 +1179,9 @@ Design:
 The bound follows from the synchronizer. The main copy is read by the leg
 decision in the cycle that accepts a leg, so a leg accepted at ``clk`` edge
 n is judged by the second stage's value after edge n-1. Counting the edges
-after the ``fab_clk`` edge E that writes ``HALT``, two ``fab_clk`` edges after
-the write's data phase, the first stage may miss
+after the ``fab_clk`` edge E that writes ``HALT`` (the edge that ends the
+data phase of a write of 1, two edges later for a write of 0), the first
+stage may miss
 edge 1 (setup or metastability) but takes the new value at edge 2 at the
 latest, the second stage at edge 3, and a leg accepted at edge 4 or later
 is judged by it. The specification states three edges.

@@ -97,9 +97,9 @@ reason = "response held in clk flops while cfg_ack is high, taken in fab_clk onl
 
 
 # HALT BOUND
-# The latest clk edge after HALT takes a CONTROL write (two fab_clk edges
-# after its data phase) at which the bench saw a leg judged by the old value;
-# the specification allows three.
+# The latest clk edge after the edge that ends the data phase of a write of
+# 1 to CONTROL at which the bench saw a leg judged unhalted; the
+# specification allows three.
 [[goal]]
 figure = "bench_halt_bound_cycles"
 max = 3
