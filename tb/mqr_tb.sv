@@ -580,6 +580,7 @@ module mqr_tb;
   longint record_accesses = 0;
   longint error_responses = 0;
   int longest_wait = 0;
+  localparam int RECORD_WAIT_LIMIT = 17;  // wait states of a record access under any traffic
 
   // MASTER IN RESET
   // From the fall of fab_rst_n the master drives IDLE and no longer holds the write data of
@@ -675,6 +676,9 @@ module mqr_tb;
     ahb_results[data_op.id] = result;
     if (data_waits > longest_wait && data_op.trans[1]) longest_wait = data_waits;
     if (aborted) return;
+    if (record_access(data_op) && !reset_hit && !error && data_waits > RECORD_WAIT_LIMIT)
+      mismatch($sformatf("wait states of %s", op_text(data_op)), $sformatf("at most %0d", RECORD_WAIT_LIMIT),
+               $sformatf("%0d", data_waits));
     if (error) error_responses++;
 
     // main reset during the access
@@ -1894,6 +1898,81 @@ module mqr_tb;
   endtask
 
   // AHB SLAVE
+
+  // RECORD ACCESSES BESIDE LEG STREAMS
+  // A record access to a slice that a stream of legs keeps busy still ends within the
+  // wait-state limit, and one to a slice without legs takes no cycle from the stream:
+  // the same stream of legs to three slices is sent twice, the second time with record
+  // reads of the fourth, and leg_ready must fall in as many cycles both times.
+  int ready_low_cycles;
+  bit ready_watch = 0;
+
+  always @(posedge clk) if (ready_watch && leg_valid && leg_ready !== 1'b1) ready_low_cycles++;
+
+  task automatic stream_three_slices(int round, bit with_reads, output int low);
+    bit [10:0] used[$];
+    bit [10:0] idle_keys[$];
+    while (idle_keys.size() < 4) begin
+      bit [10:0] key = slice_key(3, idle_keys.size() % 2);
+      if (!(key inside {idle_keys})) idle_keys.push_back(key);
+    end
+    ready_low_cycles = 0;
+    ready_watch = 1;
+    for (int j = 0; j < 240; j++) begin
+      bit [10:0] key;
+      do key = slice_key(j % 3, (j / 3) % 2); while (key inside {used});
+      used.push_back(key);
+      send_leg(cancel_leg(key, j % 48 == 0, j % 48 == 47));
+      if (with_reads && j % 24 == 12) void'(ahb_push(0, field_addr(idle_keys[(j / 24) % 4], 3'(j % 8)), 0));
+    end
+    wait_legs_sent();
+    ready_watch = 0;
+    low = ready_low_cycles;
+    ahb_quiet();
+    drain(60);
+  endtask
+
+  task automatic access_under_legs();
+    int low_without;
+    int low_with;
+    int accesses_before;
+    bit [10:0] keys[$];
+    bit [10:0] spare[$];
+    readies_forced = 1;
+
+    // a busy bank
+    while (keys.size() < 200) begin
+      bit [10:0] key = slice_key(0, 0);
+      if (!(key inside {keys})) keys.push_back(key);
+    end
+    while (spare.size() < 4) begin
+      bit [10:0] key = slice_key(0, 0);
+      if (!(key inside {keys}) && !(key inside {spare})) spare.push_back(key);
+    end
+    accesses_before = record_accesses;
+    foreach (keys[j]) send_leg(cancel_leg(keys[j], j % 50 == 0, j % 50 == 49));
+    while (leg_queue.size() > 40) begin
+      if (ahb_queue.size() < 2) begin
+        bit [10:0] target = spare[rng.range(0, 3)];
+        if (rng.chance(1, 2)) void'(ahb_push(0, field_addr(target, 3'(rng.range(0, 7))), 0));
+        else void'(ahb_push(1, field_addr(target, 3'(rng.range(0, 5))), 32'(rng.next())));
+      end
+      @(posedge fab_clk);
+    end
+    wait_legs_sent();
+    ahb_quiet();
+    expect_figure("record accesses to a bank that legs keep busy, at least 8", (record_accesses - accesses_before >= 8) ? 1 : 0, 1);
+    drain(60);
+
+    // an idle slice beside a stream
+    stream_three_slices(0, 0, low_without);
+    stream_three_slices(1, 1, low_with);
+    if (low_with != low_without)
+      mismatch("cycles of leg_ready low beside record reads of a slice without legs", $sformatf("%0d", low_without),
+               $sformatf("%0d", low_with));
+    readies_forced = 0;
+  endtask
+
   task automatic run_ahb();
     ahb_result_t result;
     bit [10:0] key = 11'(rng.range(0, 2047));
@@ -2026,6 +2105,7 @@ module mqr_tb;
     void'(ahb_push(0, field_addr(probe, 4), 0, 2, 0, NONSEQ));
     for (int field = 0; field < 8; field++) void'(ahb_push(0, field_addr(probe, 3'(field)), 0));
     ahb_quiet();
+    access_under_legs();
     cut_record_writes();
 
     // record access while READY is 0
