@@ -361,3 +361,51 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - 0 on every draw
      - unchanged
+   * - :doc:`bench-repairs-2`
+     - the bench's new cases on release 2.1's RTL and on release 2.2's: headers of one-bank messages with fills and record accesses (release 2.1: 19, release 2.2: 13) and the halt bound of writes of 1 from the data phase (10 and 2)
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - :doc:`risk_slice-signoff-9`
+     - release 2.0's slice at release 2.2, bench figures and power recorded, then SIGNOFF PASS with the release bars, 29 checks, record 27 of 27
+     - +70.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0, drc passed
+     - 3,605 um2 of cells, unchanged
+   * - :doc:`mqr_top-signoff-8`
+     - release 2.2's top from RTL after two trial layouts judged by slack alone, moved figures recorded, then SIGNOFF PASS with the release bars, 30 checks, record 28 of 28
+     - +49.3 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0, drc passed
+     - 4,385 um2 of cells, spares included
+   * - :doc:`own-checks-8`
+     - every own check on release 2.2 passes, the spare inventory among them; idle 3.21% over the workload's traffic window
+     - no negative flat slack
+     - 0
+     - boundary hold >= 47.1 at FF
+     - not applicable
+     - not applicable
+     - unchanged
+   * - :doc:`drc-draws-5`
+     - DRC draws on release 2.2's new top, all pass: 747 of 1,440 windows (415 of 692 with logic) over five draws
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
+     - unchanged
+   * - :doc:`bench-access-1`
+     - the bench's record-access phase: bench, coverage, mutants and gatesim of both levels again on the layouts of release 2.2
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - unchanged
