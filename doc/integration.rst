@@ -10,13 +10,40 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed and signed off. The layouts of release 2.1 are those
-of *mqr_top, sign-off run 7* and *risk_slice, sign-off run 8*, each with
+Both levels are routed and signed off. The layouts of release 2.2 are those
+of *mqr_top, sign-off run 8* and *risk_slice, sign-off run 9*, each with
 SIGNOFF PASS at its level with the release bars. The pin tables were read
 from *mqr_top, routed run 2*. Its pins are those of releases 1.0 and 1.1,
-release 2.0's top places every pin from release 1.1's list, and release
-2.1's top abstract is byte for byte release 1.1's, so the tables hold for
-all four. What stays open is listed under Open items.
+release 2.0's top places every pin from release 1.1's list, and the top
+abstracts of releases 2.1 and 2.2 are byte for byte release 1.1's, so the
+tables hold for all five. What stays open is listed under Open items.
+
+Release 2.2
+-----------
+
+Release 2.2 repairs two faults of release 2.1's top (*Releases of
+pahang-mqr*, section Release 2.2). The slices and their views are release
+2.0's, and the top is laid out again from RTL by the released scripts. For
+integration:
+
+* A write of 1 to CONTROL sets ``HALT`` at the edge that ends its data
+  phase, so legs are halted from the fourth ``clk`` edge after it, as in
+  release 2.0. A write of 0 clears ``HALT`` two ``fab_clk`` edges later, as
+  in release 2.1, and a write of 1 cancels a write of 0 still on its way
+  (*Interface of pahang-mqr*, section Trading halt). A CONTROL write cut by
+  ``fab_rst_n`` may set ``HALT`` up to two edges before the reset does, and
+  never clears it.
+* ``leg_ready`` is low while a slice owes more work than it can do before
+  the next leg arrives. A burst of legs to one bank of one slice is taken
+  at 0.5 legs a cycle, to one slice at about 0.75. The first header beat
+  leaves within 15 cycles of the last leg with egress idle, also when the
+  legs share one bank and fills and record accesses go to their slice.
+* Fills and record accesses wait at dispatch for their slice to run down: a
+  fill for up to 23 cycles, and a record access takes up to 17 wait states
+  under traffic (9 idle).
+* Unchanged: the ports, LEF pins, pin order and outline of both levels, the
+  port and slice budgets, the clocks, the resets' lengths and the bring-up
+  sequence.
 
 Release 2.1
 -----------
@@ -927,9 +954,9 @@ Open items
 * The release runs (``signoff run --release``) of both levels are recorded
   in *Releases of pahang-mqr*, one section for each release.
 * The sign-off DRC deck runs on a drawn fifth of a die's 10 um windows.
-  On release 2.1, five draws on the top passed and together checked 753 of
+  On release 2.2, five draws on the top passed and together checked 747 of
   its 1,440 windows, and three on the slice 75 of its 220 (*DRC draws, run
-  3* and *run 4*). Antennas are not checked because the kit has no antenna
+  3* and *run 5*). Antennas are not checked because the kit has no antenna
   rules.
 * Legs of one key one cycle apart, closer than the requirements' same-key
   spacing of two cycles, cost the slice a cycle each, and at the end of a
@@ -937,4 +964,9 @@ Open items
   first. No rule at the port can avoid it, because a registered
   ``leg_ready`` cannot see the next key (*Plan of pahang-mqr*, section
   Pipeline).
+* The header limit under contention rests on the dispatcher's rules, the
+  bench's cases and probe runs (*Bench, release 2.2 repairs, run 1*), not on
+  a proof for every stream. The bounds of 17 wait states for a record
+  access and 23 cycles for a fill are derived in the plan, and the bench
+  sees up to 13 wait states.
 * SRAM timing and power rest on the kit's typical-only SRAM model.

@@ -1,6 +1,127 @@
 Releases of pahang-mqr
 ======================
 
+Release 2.2
+-----------
+
+Release 2.2 repairs two faults of release 2.1's top, found against the
+requirements, the architecture of the trading halt and the interface
+specification. The slices do not change.
+
+* The first header beat left 16 to 19 cycles after the last leg when a
+  slice's legs all wrote one bank. Such legs are granted at one in two
+  cycles at best, and the port rule of release 2.1 assumed a grant a cycle,
+  so legs taken before a message's last leg still waited in the slice's
+  intake, and fills and record accesses granted among them added more. The
+  dispatcher now counts the work that each slice owes its grant and each of
+  its banks, the port takes a leg only while that work fits, and fills and
+  record accesses go only to a calm slice.
+* A CONTROL write of 1 halted legs only from the sixth to tenth ``clk``
+  edge after its data phase, because release 2.1 delayed every CONTROL
+  write by two ``fab_clk`` edges. A write of 1 now sets ``HALT`` at the
+  edge that ends its data phase and cancels a write of 0 still on its way.
+  A write of 0 keeps its two edges, so no write cut by ``fab_rst_n`` clears
+  ``HALT``.
+
+What changed:
+
+* RTL: ``mqr_dispatch``, ``mqr_ahb_slave`` and ``mqr_top``. The slice's RTL
+  is untouched.
+* Bench: headers of 12 to 48 legs in one bank of one slice, alone, with
+  fills and with record accesses, held to 15; the halt bound of writes of 1
+  at full leg rate, counted from the data phase; the halt model (*Bench,
+  release 2.2 repairs, run 1*).
+* The top's layout, again from RTL by the released scripts. Its LEF
+  abstract is byte for byte release 1.1's, and the slice's LEF and routed
+  DEF, built again, are byte for byte release 2.0's.
+* Documents: the interface specification gives the new port, fill and
+  record-access rules and ``HALT``'s edge for each written value, and the
+  grant order of one key's requests on different slice ports.
+
+For integration, beside release 2.1: a write of 1 to CONTROL stops quoting
+from the fourth ``clk`` edge after its data phase; a record access takes at
+most 17 wait states under traffic (9 idle); a fill waits at dispatch for up
+to 23 cycles; a burst of legs to one bank of one slice is taken at 0.5 legs
+a cycle and to one slice at about 0.75. Unchanged: ports, LEF pins, pin
+order and outlines of both levels, port and slice budgets, clocks, the
+resets' lengths and the bring-up sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``risk_slice``
+     - *risk_slice, sign-off run 9*, release 2.0's slice, bench and power
+       figures recorded, then ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 29 checks passed, record 27 of 27
+   * - ``mqr_top``
+     - *mqr_top, sign-off run 8*, moved figures recorded, then ``signoff
+       run --release`` with the slice's report in place
+     - SIGNOFF PASS with the release bars, 30 checks passed, ``levels``
+       among them, record 28 of 28
+   * - both levels
+     - *Own checks, run 8*
+     - every own check passes, the spare inventory among them
+   * - the bench
+     - *Bench, release 2.2 repairs, run 1*
+     - the new cases fail on release 2.1's RTL and pass on release 2.2's
+   * - the bench's last phase
+     - *Bench, record accesses beside legs, run 1*: bench, coverage,
+       mutants and gatesim of both levels again, on the same layouts
+     - bench, coverage, mutants and gatesim pass at both levels; top
+       mutants 93.3% / 90%, slice 86.7% / 85%
+
+The two release runs ran the bench of commit 8a57a19. The head's bench
+(commit b4f9713) adds the ``ahb`` run's phase of record accesses beside leg
+streams and a wait-state limit on every record access, for three top
+mutants of the new logic; the checks that run the bench were made again
+with it.
+
+Main figures, from those runs, beside release 2.1's: setup slack +70.3 ps
+in the slice (unchanged) and +49.3 ps at the top (+50.4), hold slack +5.4
+ps and +3.8 ps (+6.4), no negative slack in flat timing at any slice copy,
+skew 31.9 ps at SS and 32.4 ps at FF, 0.890 legs a cycle, decision and
+header latency 11 and 13 cycles (release 2.1 gave 19 on the same bench),
+halt bound 2 edges from the data phase of a write of 1 (release 2.1: 10),
+halted legs at 0.667 a cycle, idle power 3.21% of the workload's over its
+traffic window at TT, static IR drop 1.62% over both levels, SLVT 2.68% of
+the slice's cells and 5.49% of the top's, 18,202 cells at synthesis and
+27,081 placed at the top, 87,348 over all levels. The top's 912 spare cells
+hold 2.92% of its cell area. The README's table gives every target with its
+figure and run.
+
+Open in release 2.2:
+
+* Legs of one key one cycle apart, closer than the requirements' same-key
+  spacing of two cycles, cost the slice a cycle each, and at the end of a
+  message such a chain moves the header by a cycle for each leg after the
+  first. The bench's timed headers include no such chain.
+* The header limit under contention rests on the dispatcher's rules, the
+  bench's cases and about 950 probe messages. It is not proved for every
+  stream. The record-access bound of 17 wait states and the fill wait of 23
+  cycles are derivations in the plan.
+* The slice's sign-off power is averaged over the whole bench run; its
+  configuration has no traffic window yet.
+* The metal-only stage never uses spare flops or clock gates yet, and the
+  patch generator moves one pin of an old cone at most.
+* The top's mutant survivors are 18, 23 and 95 (release 1.0's) and 106,
+  which is equivalent (*Bench, record accesses beside legs, run 1*). The
+  slice's are 13 and 18 again, which no stream through this top reaches
+  (*risk_slice, sign-off run 9*), and 23, 30, 90, 91 and 95 as before.
+* The DRC deck checks a drawn fifth of each die's windows in a run. The
+  new top passed five draws, 747 of its 1,440 windows (415 of the 692 with
+  logic), and the slice's layout is release 2.0's, with 75 of its 220
+  windows checked (*DRC draws, run 3* and *run 5*). The windows that no
+  draw reached have not been checked.
+* SRAM timing and power rest on the kit's typical-only SRAM model.
+
+Scripts and patches of the metal-only ECO trial (*Metal-only ECO, trial
+runs 1 and 2*) ran on release 2.0's top. They stay in ``eco/`` and
+``tests/cases/eco_trial/``, outside the build and CI, and run at commit
+4dc03c2.
+
 Release 2.1
 -----------
 
