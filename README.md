@@ -35,7 +35,8 @@ PASS with the release bars and their moved figures recorded
 (own-checks-8). Those release runs ran the bench of commit 8a57a19. The
 head's bench adds a phase for three mutants of the new logic, and the
 checks that run the bench passed again with it on the same layouts
-(bench-access-1).
+(bench-access-1). CI's `.ci/run` passed on a clean clone of commit
+2053224.
 
 The metal-only ECO trial (eco-metal-only-1, eco-metal-only-2) ran on
 release 2.0's top. Its scripts and patch stay in `eco/` and
@@ -154,8 +155,8 @@ through sign-off on release 2.2, builds the slice through placement (with
 its spare islands) with its equivalence proof, layout check and early
 sign-off, and synthesizes the top for its early sign-off. The three parts
 share no file and run side by side. `.ci/run` from a clean clone with an
-empty HOME took 15.1 minutes at commit bd12201, beside two sign-off runs on
-four threads each, within the requirements' aim of 20 minutes.
+empty HOME took 15.5 minutes at commit 2053224, with nothing else running,
+within the requirements' aim of 20 minutes.
 
 `make signoff` builds both levels from RTL, runs the slice's sign-off beside
 the top's layout, then the top's sign-off and the own checks;
