@@ -343,11 +343,13 @@ ingress register and its skid entry are full.
 ``leg_ready`` is also low while a slice may be behind. For every slice the
 block counts the cycles of work that the requests sent to it still owe its
 grant and each of its two SRAM banks, less one a cycle (*Plan of
-pahang-mqr*, section Credits and status slots). The port takes a leg only
+pahang-mqr*, section Credits and status slots). A leg taken one cycle after
+a leg of its key counts two grant cycles. The port takes a leg only
 while that work, with the leg taken in the same cycle and a next leg of any
-key, stays within 2 cycles of the grant and 5 cycles of each bank. A slice
-that falls behind therefore holds legs at the port, before their latency
-counts. A long burst of legs to one slice is taken at about 0.75 legs a
+key, stays within 2 cycles of the grant and 5 cycles of each bank, and while
+every slice has a leg credit left for a next leg after the legs taken for it
+and not yet sent. A slice that falls behind, or whose legs wait inside the
+block, therefore holds legs at the port, before their latency counts. A long burst of legs to one slice is taken at about 0.75 legs a
 cycle, and one to a single bank of one slice at 0.5, the rate at which the
 slice can read and write them back.
 

@@ -258,12 +258,15 @@ serves one read or one write a cycle. Every leg, fill and record access
 reads its bank once, and every leg, fill and record write writes it back
 once more, in a cycle in which that bank is not read. Legs that all fall
 into one bank are therefore granted at one in two cycles at best, and the
-port must not take them faster than that. Three rules keep a leg that the port has taken from waiting inside the
-block, which the header limit needs (see Pipeline):
+port must not take them faster than that. Four rules keep a leg that the
+port has taken from waiting inside the block, which the header limit needs
+(see Pipeline):
 
 * The dispatcher keeps, for each slice, the cycles of work still owed to its
   grant and to each of its banks: a request owes the grant one cycle and its
-  bank one, and a writer one more to its bank. A leg counts from the edge
+  bank one, and a writer one more to its bank. A leg taken one edge after a
+  counted leg of its key owes the grant a second cycle, because the slice
+  grants a key at most every other cycle. A leg counts from the edge
   that takes it (not when ``HALT`` judged it halted), a fill or record access
   from its dispatch, and every count falls by one a cycle. The port takes a
   leg only while, with the leg taken at that edge counted, no slice owes its
@@ -272,9 +275,18 @@ block, which the header limit needs (see Pipeline):
   registered, so the rule holds for any key of the next leg, and both
   outcomes of the leg at the port's edge are formed ahead of its key. Legs
   of one bank then enter at about the rate at which the slice takes them, a
-  long burst to one slice at about 0.75 a cycle and to one bank at 0.5. An
-  assertion in the dispatcher checks that every leg finds its credit at
-  dispatch.
+  long burst to one slice at about 0.75 a cycle and to one bank at 0.5.
+* The dispatcher also keeps, for each slice, a reserve of leg credits: the
+  slice's leg credits less the legs that the port has taken for it and the
+  dispatcher has not yet sent. A leg takes a credit from the reserve at the
+  edge that takes it (not when ``HALT`` judged it halted) and gives it back
+  if it leaves by the over-length path. The port takes a leg only while every
+  slice keeps a credit in reserve for the next leg, after the leg taken at
+  that edge. Every leg that the port takes therefore finds its credit at
+  dispatch, also when the legs of one slice wait there for status slots
+  while ``rej_ready`` is low. An assertion in the dispatcher checks that
+  every leg finds its credit at dispatch, and another that the port takes a
+  counted leg only with a credit in reserve.
 * A fill or record access goes to its slice only while the slice owes its
   grant nothing and the request's bank at most one cycle. It then reaches
   the slice after the legs taken before it and takes no grant or bank cycle

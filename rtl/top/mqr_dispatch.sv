@@ -11,7 +11,7 @@ module mqr_dispatch
   input  logic                           port_take,
   input  logic                           port_first,
   input  logic                           port_last,
-  input  logic [2:0]                     port_key,           // bank, slice
+  input  logic [KEY_W-1:0]               port_key,           // row, bank, slice
   input  logic                           port_halted,        // HALT as the port takes
   output logic                           leg_room,           // the port may take a leg next cycle
 
@@ -111,7 +111,8 @@ module mqr_dispatch
   logic [SLICES-1:0]                     cfg_go;
   logic                                  port_counted;
   logic                                  take_seen;   // counted leg taken at the last edge
-  logic [2:0]                            take_key;
+  logic [KEY_W-1:0]                      take_key;
+  logic                                  take_follow; // and it follows a counted leg of its key by one cycle
   logic [SLICES-1:0][BACKLOG_W-1:0]      grant_backlog;
   logic [SLICES-1:0][1:0][BACKLOG_W-1:0] bank_backlog;
   logic [SLICES-1:0]                     slice_calm;   // no grant cycle owed
@@ -231,9 +232,11 @@ module mqr_dispatch
   logic [FILL_PATIENCE_W-1:0] fill_waited;
   logic [ACCESS_PATIENCE_W-1:0] cfg_waited;
 
+  logic cfg_port_block;   // the port takes a leg for the access's slice
+
   assign fill_calm = slice_calm[fill_slice] && bank_calm[fill_slice][fill_word[2]];
-  assign cfg_calm = slice_calm[acc_key[1:0]] && bank_calm[acc_key[1:0]][acc_key[2]]
-                 && !(port_counted && port_key[1:0] == acc_key[1:0]);
+  assign cfg_port_block = port_counted && (port_key[1:0] == acc_key[1:0]);
+  assign cfg_calm = slice_calm[acc_key[1:0]] && bank_calm[acc_key[1:0]][acc_key[2]] && !cfg_port_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,17 +283,25 @@ module mqr_dispatch
   // cycles, and the slice grants them at one in two cycles at best.
   //
   // A leg counts from the edge that takes it, unless HALT was 1 there. The
-  // room is registered, so it must hold for any key of the next leg. The leg
-  // taken at this edge is known already, and both of its outcomes are
-  // compared ahead of it.
+  // slice grants one key at most every other cycle, so a leg taken one edge
+  // after a counted leg of its key owes a second grant cycle, which it adds
+  // from the edge after its own. The room is registered, so it must hold for
+  // any key of the next leg. The leg taken at this edge is known already,
+  // and both of its outcomes are compared ahead of it.
 
   assign port_counted = port_take && !port_halted;
+
+  function automatic logic [BACKLOG_W-1:0] backlog_limit(int work);
+    return (work > (1 << BACKLOG_W) - 1) ? '1 : BACKLOG_W'(work);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_seen <= 1'b0;
+      take_follow <= 1'b0;
     end else begin
       take_seen <= port_counted;
+      take_follow <= port_counted && take_seen && (port_key == take_key);
     end
   end
 
@@ -312,13 +323,14 @@ module mqr_dispatch
     for (int slice = 0; slice < SLICES; slice++) begin
       logic [BACKLOG_W:0] grant_owed;
       logic [BACKLOG_W:0] bank_owed [2];
-      grant_owed = (BACKLOG_W+1)'(grant_backlog[slice]) + (BACKLOG_W+1)'(take_seen && take_key[1:0] == 2'(slice));
+      grant_owed = (BACKLOG_W+1)'(grant_backlog[slice]) + (BACKLOG_W+1)'(take_seen && take_key[1:0] == 2'(slice))
+                 + (BACKLOG_W+1)'(take_follow && take_key[1:0] == 2'(slice));
       grant_free[slice] = grant_owed < (BACKLOG_W+1)'(GRANT_ROOM);
       grant_spare[slice] = grant_owed + 1'b1 < (BACKLOG_W+1)'(GRANT_ROOM);
       slice_calm[slice] = (grant_owed == '0);
       for (int bank = 0; bank < 2; bank++) begin
         bank_owed[bank] = (BACKLOG_W+1)'(bank_backlog[slice][bank])
-                        + ((take_seen && take_key == {1'(bank), 2'(slice)}) ? (BACKLOG_W+1)'(2) : '0);
+                        + ((take_seen && take_key[2:0] == {1'(bank), 2'(slice)}) ? (BACKLOG_W+1)'(2) : '0);
         bank_free[slice][bank] = bank_owed[bank] < (BACKLOG_W+1)'(BANK_ROOM);
         bank_spare[slice][bank] = bank_owed[bank] + 2'd2 < (BACKLOG_W+1)'(BANK_ROOM);
         bank_calm[slice][bank] = bank_owed[bank] <= (BACKLOG_W+1)'(1);
@@ -326,22 +338,68 @@ module mqr_dispatch
     end
   end
 
+  // LEG CREDIT RESERVE
+  // For each slice, its leg credits less the counted legs that the port has
+  // taken and the dispatcher has not yet accepted, so that every leg taken
+  // finds its credit at dispatch. A counted leg takes its credit from the
+  // reserve at the edge that takes it, and gives it back if it leaves by the
+  // over-length path. The port takes only while every slice has a credit in
+  // reserve for the next leg, after the leg taken at this edge; a credit
+  // returned by the band in this cycle counts, one given back does not.
+  logic [SLICES-1:0][LEG_CREDIT_W-1:0] credit_reserve;
+  logic [SLICES-1:0]                   credit_free;      // a credit for one more leg after no leg here
+  logic [SLICES-1:0]                   credit_spare;     // a credit for one more leg after a leg here
+  logic [SLICES-1:0]                   credit_giveback;
+
   always_comb begin
-    room_unkeyed = (&grant_free) && (&bank_free);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      credit_free[slice] = (credit_reserve[slice] != '0) || leg_credit_return[slice];
+      credit_spare[slice] = (credit_reserve[slice] > LEG_CREDIT_W'(1))
+                         || ((credit_reserve[slice] != '0) && leg_credit_return[slice]);
+      credit_giveback[slice] = leg_accept && leg_diverted && !leg_halted && (leg_slice == 2'(slice));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        credit_reserve[slice] <= LEG_CREDIT_W'(LEG_CREDITS);
+      end
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [LEG_CREDIT_W-1:0] reserve_kept;
+        reserve_kept = credit_reserve[slice] + LEG_CREDIT_W'(leg_credit_return[slice]) + LEG_CREDIT_W'(credit_giveback[slice]);
+        credit_reserve[slice] <= (port_counted && port_key[1:0] == 2'(slice)) ? reserve_kept - 1'b1 : reserve_kept;
+      end
+    end
+  end
+
+  always_comb begin
+    room_unkeyed = (&grant_free) && (&bank_free) && (&credit_free);
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int bank = 0; bank < 2; bank++) begin
         logic [SLICES-1:0]      grant_after;
         logic [SLICES-1:0][1:0] bank_after;
+        logic [SLICES-1:0]      credit_after;
         grant_after = grant_free;
         grant_after[slice] = grant_spare[slice];
         bank_after = bank_free;
         bank_after[slice][bank] = bank_spare[slice][bank];
-        room_keyed[slice][bank] = (&grant_after) && (&bank_after);
+        credit_after = credit_free;
+        credit_after[slice] = credit_spare[slice];
+        room_keyed[slice][bank] = (&grant_after) && (&bank_after) && (&credit_after);
       end
     end
   end
 
   assign port_room = port_counted ? room_keyed[port_key[1:0]][port_key[2]] : room_unkeyed;
+
+  // Both counts, with and without a record access, are formed ahead of the
+  // port's leg, which only picks one of them. This keeps the port's inputs
+  // short into the counts.
+  logic cfg_open;   // an access goes if the port takes no leg for its slice
+
+  assign cfg_open = acc_valid && records_ready && slice_calm[acc_key[1:0]] && bank_calm[acc_key[1:0]][acc_key[2]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -349,17 +407,23 @@ module mqr_dispatch
       bank_backlog <= '0;
     end else begin
       for (int slice = 0; slice < SLICES; slice++) begin
-        int grant_work;
-        int bank_work [2];
+        int  grant_work;
+        int  grant_sent;
+        int  bank_work [2];
+        int  bank_sent [2];
+        logic cfg_here;
+        cfg_here = cfg_open && (acc_key[1:0] == 2'(slice));
         grant_work = (grant_backlog[slice] != '0) ? int'(grant_backlog[slice]) - 1 : 0;
-        grant_work += int'(take_seen && take_key[1:0] == 2'(slice)) + int'(fill_go[slice]) + int'(cfg_go[slice]);
-        grant_backlog[slice] <= (grant_work > (1 << BACKLOG_W) - 1) ? '1 : BACKLOG_W'(grant_work);
+        grant_work += int'(take_seen && take_key[1:0] == 2'(slice)) + int'(take_follow && take_key[1:0] == 2'(slice));
+        grant_work += int'(fill_go[slice]);
+        grant_sent = grant_work + int'(cfg_here);
+        grant_backlog[slice] <= backlog_limit(cfg_port_block ? grant_work : grant_sent);
         for (int bank = 0; bank < 2; bank++) begin
           bank_work[bank] = (bank_backlog[slice][bank] != '0) ? int'(bank_backlog[slice][bank]) - 1 : 0;
-          bank_work[bank] += (take_seen && take_key == {1'(bank), 2'(slice)}) ? 2 : 0;
+          bank_work[bank] += (take_seen && take_key[2:0] == {1'(bank), 2'(slice)}) ? 2 : 0;
           bank_work[bank] += (fill_go[slice] && fill_word[2] == 1'(bank)) ? 2 : 0;
-          bank_work[bank] += (cfg_go[slice] && acc_key[2] == 1'(bank)) ? (acc_write ? 2 : 1) : 0;
-          bank_backlog[slice][bank] <= (bank_work[bank] > (1 << BACKLOG_W) - 1) ? '1 : BACKLOG_W'(bank_work[bank]);
+          bank_sent[bank] = bank_work[bank] + ((cfg_here && acc_key[2] == 1'(bank)) ? (acc_write ? 2 : 1) : 0);
+          bank_backlog[slice][bank] <= backlog_limit(cfg_port_block ? bank_work[bank] : bank_sent[bank]);
         end
       end
     end
@@ -518,6 +582,13 @@ module mqr_dispatch
   // A leg that the port took finds its credit at dispatch.
   leg_credit_at_dispatch : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     leg_valid && !leg_diverted |-> leg_credits[leg_slice] != '0);
+
+  // The port takes a counted leg only with a credit in its slice's reserve.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_reserve_check
+    leg_credit_reserved : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+      port_counted && port_key[1:0] == 2'(slice)
+      |-> credit_reserve[slice] != '0 || leg_credit_return[slice] || credit_giveback[slice]);
+  end
 `endif
 
 endmodule

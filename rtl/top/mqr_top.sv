@@ -257,7 +257,7 @@ module mqr_top
     .port_take            (leg_valid && leg_ready),
     .port_first           (leg_data[15]),
     .port_last            (leg_data[14]),
-    .port_key             (leg_data[2:0]),
+    .port_key             (leg_data[KEY_W-1:0]),
     .port_halted          (main_halt),
     .leg_room             (leg_room),
     .leg_valid            (leg_in_valid),
