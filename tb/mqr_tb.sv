@@ -141,7 +141,9 @@ module mqr_tb;
 
   class ready_pattern;
     int mode = READY_HIGH;
+    int low_min = 1;
     int low_max = 400;
+    int high_min = 1;
     int high_max = 40;
     int left;
     bit level = 1;
@@ -168,7 +170,7 @@ module mqr_tb;
         default: begin
           if (left <= 0) begin
             level = !level;
-            left = level ? draw.range(1, high_max) : draw.range(1, low_max);
+            left = level ? draw.range(high_min, high_max) : draw.range(low_min, low_max);
           end
           left--;
           return level;
@@ -201,6 +203,7 @@ module mqr_tb;
   typedef struct packed {
     longint close_cycle;
     int     kind;
+    int     follows;  // legs taken one cycle behind a taken leg of their key
   } header_watch_t;
 
   header_watch_t header_watch[int];  // by sequence number
@@ -209,6 +212,16 @@ module mqr_tb;
   int header_clean_count = 0;
   int header_loaded_worst = -1;
   int header_loaded_count = 0;
+  int header_follows_worst = 0;
+  int header_net_worst = -1;  // latency less the followers
+
+  // same-key followers at the port
+  bit [10:0] take_key;
+  longint take_cycle = -2;
+  int message_follows[int];  // by sequence number
+  longint follows_taken = 0;
+  bit take_logging = 0;
+  longint take_log[$];
 
   // Idle run phases, also read by the gate probe
   localparam int GATES_RUNNING = 0;
@@ -217,15 +230,24 @@ module mqr_tb;
   int gate_phase = GATES_RUNNING;
 
   // Latency in edges from the leg that closed the message to its first header beat. Every
-  // timed message is sent with egress idle, so each one is held to the limit.
+  // timed message is sent with egress idle, so each one is held to the limit. Each leg that
+  // the port took one cycle behind a leg of its key adds a cycle to the limit.
   function automatic void header_seen(int sequence_number, longint first_cycle);
     int latency;
+    int limit;
     if (!header_watch.exists(sequence_number)) return;
     latency = int'(first_cycle - 1 - header_watch[sequence_number].close_cycle);
-    if (latency > model.header_limit)
-      mismatch($sformatf("header latency of message %0d with egress idle%s", sequence_number,
-                         choose(header_watch[sequence_number].kind == HEADER_CLEAN, " and no contention", "")),
-               $sformatf("at most %0d cycles", model.header_limit), $sformatf("%0d", latency));
+    limit = model.header_limit + header_watch[sequence_number].follows;
+    if (latency > limit)
+      mismatch($sformatf("header latency of message %0d with egress idle%s%s", sequence_number,
+                         choose(header_watch[sequence_number].kind == HEADER_CLEAN, " and no contention", ""),
+                         (header_watch[sequence_number].follows > 0)
+                           ? $sformatf(" and %0d same-key followers", header_watch[sequence_number].follows) : ""),
+               $sformatf("at most %0d cycles", limit), $sformatf("%0d", latency));
+    if (header_watch[sequence_number].follows > header_follows_worst)
+      header_follows_worst = header_watch[sequence_number].follows;
+    if (latency - header_watch[sequence_number].follows > header_net_worst)
+      header_net_worst = latency - header_watch[sequence_number].follows;
     if (header_watch[sequence_number].kind == HEADER_CLEAN) begin
       header_clean_count++;
       if (latency > header_clean_worst) header_clean_worst = latency;
@@ -433,6 +455,7 @@ module mqr_tb;
       taken = model.leg_in(leg_data, now, cycle, leg_timed, leg_extra, halt, halt_window,
                            (halt_write_edges > 0) ? halt_write_edges : -1);
       legs_taken++;
+      if (take_logging) take_log.push_back(cycle);
       if (first_leg_ns < 0) first_leg_ns = now;
       if (taken.halted == 1) begin
         halted_taken++;
@@ -443,9 +466,22 @@ module mqr_tb;
         halt_write_reached = 1;
         halt_writes_reached++;
       end
-      if (taken.index == 0) header_watch.delete(taken.seq_number);
+      if (taken.index == 0) begin
+        header_watch.delete(taken.seq_number);
+        message_follows[taken.seq_number] = 0;
+      end
+
+      // A halted leg goes to no slice, so it neither follows nor is followed.
+      if (taken.halted != 1) begin
+        if (take_cycle == cycle - 1 && take_key == leg_data[10:0]) begin
+          message_follows[taken.seq_number]++;
+          follows_taken++;
+        end
+        take_cycle = cycle;
+        take_key = leg_data[10:0];
+      end
       if (leg_header != HEADER_UNTIMED && leg_data[14] && taken.index < MAX_LEGS)
-        header_watch[taken.seq_number] = '{close_cycle: cycle, kind: leg_header};
+        header_watch[taken.seq_number] = '{close_cycle: cycle, kind: leg_header, follows: message_follows[taken.seq_number]};
     end
     if (armed && fill_valid && fill_ready === 1'b1) begin
       model.fill_in(fill_data, now, cycle);
@@ -3069,6 +3105,147 @@ module mqr_tb;
     $display("FIGURE halt_bound_cycles %0d", model.halt_bound);
   endtask
 
+  // LEG CREDITS AT DISPATCH
+  // The run starts from bring-up with every limit at 0, so a leg with both sizes 0 passes
+  // and one with bid size 1 is rejected.
+  localparam bit [10:0] PAIR_BANK0 = 11'h0da;  // slice 2, bank 0, row 27
+  localparam bit [10:0] PAIR_BANK1 = 11'h1de;  // slice 2, bank 1, row 59
+
+  localparam int FOLLOW_PLAIN = 0;
+  localparam int FOLLOW_FILLS = 1;
+  localparam int FOLLOW_READS = 2;
+
+  function automatic void pick_keys(int slice, int count, ref bit [10:0] keys[$]);
+    keys.delete();
+    while (keys.size() < count) begin
+      bit [10:0] key = slice_key(slice, (keys.size() < 2) ? keys.size() : rng.range(0, 1));
+      if (!(key inside {keys})) keys.push_back(key);
+    end
+  endfunction
+
+  bit [10:0] fill_targets[$];
+
+  // The targets may change while the fills go on.
+  task automatic offer_sparse_fills(int message, int percent, int quantity_max);
+    mqr_rng draw = new(64'(seed) ^ 64'h00c4_0000_00f1 ^ 64'(message));
+    while (offering) begin
+      if (fill_queue.size() == 0 && draw.chance(percent, 100))
+        send_fill(fill_targets[draw.range(0, fill_targets.size() - 1)], draw.chance(1, 2), 24'(draw.range(0, quantity_max)));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic offer_reads(bit [10:0] keys[$], int message);
+    mqr_rng draw = new(64'(seed) ^ 64'h00c4_0000_00ac ^ 64'(message));
+    while (offering) begin
+      if (ahb_queue.size() < 2) void'(ahb_push(0, field_addr(keys[draw.range(0, keys.size() - 1)], 3'(draw.range(0, 7))), 0));
+      @(posedge fab_clk);
+    end
+  endtask
+
+  // A port that counts only grant and bank work takes this order at three legs in four
+  // cycles and leaves the fifteenth leg without a leg credit at dispatch.
+  task automatic pair_message();
+    int order[16] = '{1, 0, 0, 0, 1, 1, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1};
+    bit [10:0] pair[2] = '{PAIR_BANK0, PAIR_BANK1};
+    string edges = "";
+    take_log.delete();
+    take_logging = 1;
+    foreach (order[i])
+      send_leg(cancel_leg(pair[order[i]], i == 0, i == 15), 0, 0, -1, (i == 15) ? HEADER_LOADED : HEADER_UNTIMED);
+    wait_legs_sent();
+    take_logging = 0;
+    foreach (take_log[i]) edges = {edges, choose(i > 0, ",", ""), $sformatf("%0d", take_log[i] - take_log[0])};
+    $display("STATS credits_pair_take_edges=%s", edges);
+    drain(40);
+  endtask
+
+  // Legs of two to six keys of one slice, the key drawn afresh for every leg, so that many
+  // legs follow one of their key by one cycle. Each message leaves with egress idle.
+  task automatic follower_messages(int messages);
+    for (int message = 0; message < messages; message++) begin
+      int slice = rng.range(0, 3);
+      int size = rng.range(8, 48);
+      int variant = rng.range(FOLLOW_PLAIN, FOLLOW_READS);
+      bit [10:0] keys[$];
+      bit [10:0] neighbours[$];
+      pick_keys(slice, rng.range(2, 6), keys);
+
+      offering = 1;
+      if (variant == FOLLOW_FILLS) begin
+        fill_targets = keys;
+        fork offer_sparse_fills(message, rng.range(10, 60), 999); join_none
+      end
+      if (variant == FOLLOW_READS) begin
+        pick_keys(slice, 4, neighbours);
+        fork offer_reads({keys, neighbours}, message); join_none
+        clk_wait(rng.range(0, 40));
+      end
+      for (int j = 0; j < size; j++)
+        send_leg(cancel_leg(keys[rng.range(0, keys.size() - 1)], j == 0, j == size - 1), 0, 0, -1,
+                 (j == size - 1) ? HEADER_LOADED : HEADER_UNTIMED);
+      while (leg_queue.size() > 0 || leg_valid) @(posedge clk);
+      offering = 0;
+      drain(40);
+    end
+  endtask
+
+  // Messages of 64 legs of two to six keys in both banks of one slice on every cycle, never
+  // a key right behind itself, fills of quantity 0 on about half the cycles and rej_ready
+  // in long low stretches.
+  task automatic spaced_messages(int messages);
+    longint follows_before = follows_taken;
+    bit [10:0] previous = '1;
+    rej_pattern.mode = READY_STRETCHES;
+    rej_pattern.low_min = 20;
+    rej_pattern.low_max = 80;
+    rej_pattern.high_min = 5;
+    rej_pattern.high_max = 45;
+    offering = 1;
+    for (int message = 0; message < messages; message++) begin
+      int slice = rng.range(0, 3);
+      bit [10:0] keys[$];
+      pick_keys(slice, rng.range(2, 6), keys);
+      while (leg_queue.size() > 4) @(posedge clk);
+      fill_targets = keys;
+      if (message == 0) fork offer_sparse_fills(1000, 50, 0); join_none
+      for (int j = 0; j < 64; j++) begin
+        bit [10:0] key;
+        do key = keys[rng.range(0, keys.size() - 1)]; while (key == previous);
+        previous = key;
+        if (rng.chance(1, 2)) send_leg(cancel_leg(key, j == 0, j == 63));
+        else send_leg(make_leg(key, 32'(rng.next()), 32'(rng.next()), 1, 0, j == 0, j == 63));
+      end
+    end
+    while (leg_queue.size() > 0 || leg_valid) @(posedge clk);
+    offering = 0;
+    drain();
+    rej_pattern.mode = READY_HIGH;
+    expect_figure("legs taken one cycle behind a leg of their key among the spaced messages",
+                  follows_taken - follows_before, 0);
+  endtask
+
+  task automatic run_credits();
+    int messages = 300;
+    int spaced = 24;
+    void'($value$plusargs("messages=%d", messages));
+    void'($value$plusargs("spaced=%d", spaced));
+    power_up();
+    start_quoting();
+
+    // one cycle apart, egress idle
+    pair_message();
+    follower_messages(messages);
+    expect_figure("headers timed in the credits run", header_loaded_count, 1 + messages);
+    $display("FIGURE credits_header_latency_cycles %0d", header_loaded_worst);
+    $display("FIGURE credits_same_key_followers %0d", header_follows_worst);
+    $display("STATS credits_header_latency_less_followers=%0d", header_net_worst);
+    if (header_follows_worst == 0) mismatch("legs of one key one cycle apart in the timed messages", "some", "none");
+
+    // two cycles apart or more, rej_ready low at times
+    spaced_messages(spaced);
+  endtask
+
   initial begin
     #2;
     rej_pattern.draw = noise;
@@ -3085,6 +3262,7 @@ module mqr_tb;
       "idle": run_idle();
       "spec_cases": run_spec_cases();
       "mixed": run_mixed();
+      "credits": run_credits();
       default: mismatch("test name", "a known run", test);
     endcase
     finish_run();
