@@ -47,7 +47,8 @@
       "+test=idle +seed=1",
       "+test=spec_cases +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=credits +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
