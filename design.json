@@ -58,8 +58,7 @@
       "+test=idle +seed=1",
       "+test=spec_cases +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2 +halts=1",
-      "+test=credits +seed=1"
+      "+test=mixed +seed=2 +halts=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,8 +47,7 @@
       "+test=idle +seed=1",
       "+test=spec_cases +seed=1",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
-      "+test=credits +seed=1"
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1794,6 +1794,9 @@ module mqr_tb;
     end
     for (int field = 0; field < 8; field++) ahb_read(field_addr(key, 3'(field)), result);
     drain();
+
+    // leg credits at dispatch
+    credits_phases();
   endtask
 
   // REJECTS AND STATUS FLOW CONTROL
@@ -3225,18 +3228,24 @@ module mqr_tb;
                   follows_taken - follows_before, 0);
   endtask
 
-  task automatic run_credits();
+  // The same_key run ends with these phases, so that sign-off's bench keeps its number of
+  // runs. They draw from a generator started afresh, as a run of their own would. The keys
+  // with limits are in bank 0 of slice 0, where the rejects of the last phase may pass.
+  task automatic credits_phases();
     int messages = 300;
     int spaced = 24;
+    int timed_before = header_loaded_count;
     void'($value$plusargs("messages=%d", messages));
     void'($value$plusargs("spaced=%d", spaced));
-    power_up();
-    start_quoting();
+    rng = new(64'(seed));
+    header_loaded_worst = -1;
+    header_follows_worst = 0;
+    header_net_worst = -1;
 
     // one cycle apart, egress idle
     pair_message();
     follower_messages(messages);
-    expect_figure("headers timed in the credits run", header_loaded_count, 1 + messages);
+    expect_figure("headers timed in the credits phases", header_loaded_count - timed_before, 1 + messages);
     $display("FIGURE credits_header_latency_cycles %0d", header_loaded_worst);
     $display("FIGURE credits_same_key_followers %0d", header_follows_worst);
     $display("STATS credits_header_latency_less_followers=%0d", header_net_worst);
@@ -3244,6 +3253,12 @@ module mqr_tb;
 
     // two cycles apart or more, rej_ready low at times
     spaced_messages(spaced);
+  endtask
+
+  task automatic run_credits();
+    power_up();
+    start_quoting();
+    credits_phases();
   endtask
 
   initial begin
