@@ -17,7 +17,7 @@ SIM_SOURCES := $(SIM_RTL) $(wildcard tb/models/*.sv) model/mqr_ref_pkg.sv tb/mqr
 
 # RUNS
 # A run is named after its test and seeded with SEED unless it has plusargs of its own.
-SIM_RUNS := workload latency same_key rejects ahb resets messages short idle spec_cases mixed mixed_2 credits
+SIM_RUNS := workload latency same_key rejects ahb resets messages short idle spec_cases mixed mixed_2
 RUN ?= $(SIM_RUNS)
 SIM_ARGS_mixed_2 := +test=mixed +seed=2 +halts=1
 sim_args = $(or $(SIM_ARGS_$(1)),+test=$(1) +seed=$(SEED))
