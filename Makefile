@@ -23,7 +23,7 @@ own-checks-bad: own-spares-bad
 
 # CONTINUOUS INTEGRATION
 # Lock, design rules and the testbench through sign-off on the design that
-# ships (release 2.2); the slice through placement with its proof, layout
+# ships (release 2.3); the slice through placement with its proof, layout
 # check and early sign-off; the top's synthesized netlist through the early
 # sign-off. The three share no file, so they run side by side; each stops
 # CI where it fails.

@@ -10,13 +10,33 @@ east edge. Each slice holds six SRAMs, so the block holds 26. The ports and
 registers are specified in *Interface of pahang-mqr*, and the floorplan, clocks
 and budgets are derived in *Plan of pahang-mqr*.
 
-Both levels are routed and signed off. The layouts of release 2.2 are those
-of *mqr_top, sign-off run 8* and *risk_slice, sign-off run 9*, each with
+Both levels are routed and signed off. The layouts of release 2.3 are those
+of *mqr_top, sign-off run 9* and *risk_slice, sign-off run 10*, each with
 SIGNOFF PASS at its level with the release bars. The pin tables were read
 from *mqr_top, routed run 2*. Its pins are those of releases 1.0 and 1.1,
 release 2.0's top places every pin from release 1.1's list, and the top
-abstracts of releases 2.1 and 2.2 are byte for byte release 1.1's, so the
-tables hold for all five. What stays open is listed under Open items.
+abstracts of releases 2.1 to 2.3 are byte for byte release 1.1's, so the
+tables hold for all six. What stays open is listed under Open items.
+
+Release 2.3
+-----------
+
+Release 2.3 repairs one fault of release 2.2's top (*Releases of
+pahang-mqr*, section Release 2.3). The slices and their views are release
+2.0's, and the top is laid out again from RTL by the released scripts. For
+integration:
+
+* ``leg_ready`` is also low while any slice has no leg credit left for a
+  next leg after the legs taken for it and not yet sent, so every leg that
+  the port takes finds its credit at dispatch, also while ``rej_ready`` is
+  low.
+* A leg taken one cycle after a leg of its key counts two grant cycles of
+  its slice, so such chains hold ``leg_ready`` low a cycle for each chained
+  leg, and the first header beat leaves within 15 cycles of the last leg
+  and one more for each chained leg, with egress idle.
+* Unchanged: the ports, LEF pins, pin order and outline of both levels, the
+  port and slice budgets, the clocks, the resets' lengths and the bring-up
+  sequence.
 
 Release 2.2
 -----------
@@ -954,9 +974,9 @@ Open items
 * The release runs (``signoff run --release``) of both levels are recorded
   in *Releases of pahang-mqr*, one section for each release.
 * The sign-off DRC deck runs on a drawn fifth of a die's 10 um windows.
-  On release 2.2, five draws on the top passed and together checked 747 of
+  On release 2.3, five draws on the top passed and together checked 749 of
   its 1,440 windows, and three on the slice 75 of its 220 (*DRC draws, run
-  3* and *run 5*). Antennas are not checked because the kit has no antenna
+  3* and *run 6*). Antennas are not checked because the kit has no antenna
   rules.
 * Legs of one key one cycle apart, closer than the requirements' same-key
   spacing of two cycles, cost the slice a cycle each, and at the end of a
@@ -964,9 +984,9 @@ Open items
   first. No rule at the port can avoid it, because a registered
   ``leg_ready`` cannot see the next key (*Plan of pahang-mqr*, section
   Pipeline).
-* The header limit under contention rests on the dispatcher's rules, the
-  bench's cases and probe runs (*Bench, release 2.2 repairs, run 1*), not on
-  a proof for every stream. The bounds of 17 wait states for a record
+* The header limit under contention rests on the dispatcher's rules and
+  the bench's cases (*Bench, release 2.2 repairs, run 1*, *Bench, leg
+  credits at dispatch, run 1*), not on a proof for every stream. The bounds of 17 wait states for a record
   access and 23 cycles for a fill are derived in the plan, and the bench
   sees up to 13 wait states.
 * SRAM timing and power rest on the kit's typical-only SRAM model.

@@ -1,6 +1,101 @@
 Releases of pahang-mqr
 ======================
 
+Release 2.3
+-----------
+
+Release 2.3 repairs one fault of release 2.2's top, found against the
+interface specification and the plan. The slices do not change.
+
+* A leg taken by the port could find its slice without a leg credit at
+  dispatch, and the dispatcher's assertion ``leg_credit_at_dispatch``
+  failed on legal traffic. Release 2.2 counted each slice's grant and bank
+  work from the edge that takes a leg and ran it down by one a cycle, so
+  legs that waited at dispatch for a status slot, for example while
+  ``rej_ready`` was low, reached the slice together, and a leg one cycle
+  behind a leg of its key cost the slice a second grant cycle that was
+  never counted. The dispatcher now keeps a reserve of leg credits for
+  each slice, the credits less the legs taken and not yet sent, and the
+  port takes a leg only while every slice keeps one for the next leg. A
+  leg taken one cycle after a leg of its key counts two grant cycles.
+
+What changed:
+
+* RTL: ``mqr_dispatch`` and ``mqr_top``. The slice's RTL is untouched.
+* Bench: the credits phases at the end of the ``same_key`` run (*Bench,
+  leg credits at dispatch, run 1*), and headers held to 15 cycles and one
+  for each leg taken one cycle behind a leg of its key.
+* The top's layout, again from RTL by the released scripts. Its LEF
+  abstract is byte for byte release 1.1's, and the slice's routed DEF and
+  LEF, built again, are byte for byte release 2.0's.
+* Documents: the interface specification and the plan give the port's
+  credit reserve and the second grant cycle of a chained leg.
+
+For integration, beside release 2.2: ``leg_ready`` is also low while any
+slice has no leg credit left for a next leg after the legs taken for it,
+and a leg one cycle behind a leg of its key holds the port for a cycle.
+Unchanged: ports, LEF pins, pin order and outlines of both levels, port and
+slice budgets, clocks, the resets' lengths and the bring-up sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - ``risk_slice``
+     - *risk_slice, sign-off run 10*, release 2.0's slice, bench and power
+       figures recorded, then ``signoff run --release``
+     - SIGNOFF PASS with the release bars, 29 checks passed, record 29 of 29
+   * - ``mqr_top``
+     - *mqr_top, sign-off run 9*, moved figures recorded, then ``signoff
+       run --release`` with the slice's report in place
+     - SIGNOFF PASS with the release bars, 30 checks passed, ``levels``
+       among them, record 30 of 30
+   * - both levels
+     - *Own checks, run 9*
+     - every own check passes, the spare inventory among them
+   * - the bench
+     - *Bench, leg credits at dispatch, run 1*
+     - the credits phases fail on release 2.2's RTL and pass on release
+       2.3's
+
+Main figures, from those runs, beside release 2.2's: setup slack +70.3 ps
+in the slice (unchanged) and +39.2 ps at the top (+49.3), hold slack +5.4
+ps and +4.9 ps (+3.8), no negative slack in flat timing at any slice copy,
+skew 33.9 ps at SS and 37.1 ps at FF, 0.893 legs a cycle in sign-off's
+bench (0.890), decision and header latency 11 and 13 cycles, 15 cycles in
+the credits phases with up to 21 legs one cycle behind their key, halt
+bound 2 edges, idle power 4.03% of the workload's over its traffic window
+at TT (3.21%), static IR drop 1.62% over both levels, SLVT 2.68% of the slice's cells and 3.06% of the
+top's, 18,213 cells at synthesis and 27,916 placed at the top. The top's
+912 spare cells hold 2.88% of its cell area. The README's table gives every
+target with its figure and run.
+
+Open in release 2.3:
+
+* The header limit under contention rests on the dispatcher's rules and
+  the bench's cases, not on a proof for every stream. The record-access
+  bound of 17 wait states and the fill wait of 23 cycles are derivations
+  in the plan.
+* The slice's sign-off power is averaged over the whole bench run; its
+  configuration has no traffic window yet.
+* The metal-only stage never uses spare flops or clock gates yet, and the
+  patch generator moves one pin of an old cone at most.
+* The top's mutant survivors are 18, 24, 96 and 107, release 2.2's 18, 23,
+  95 and 106 under new numbers; 96 and 107 are equivalent. The slice's are
+  13, 18, 23, 30, 90, 91 and 95 as before (*risk_slice, sign-off run 10*).
+* The DRC deck checks a drawn fifth of each die's windows in a run.
+  The new top passed five draws, 749 of its 1,440 windows (423 of the 702
+  with logic), and the slice's layout is release 2.0's, with 75 of its 220
+  windows checked (*DRC draws, run 3* and *run 6*). The windows that no draw reached have not been checked.
+* SRAM timing and power rest on the kit's typical-only SRAM model.
+
+Scripts and patches of the metal-only ECO trial (*Metal-only ECO, trial
+runs 1 and 2*) ran on release 2.0's top. They stay in ``eco/`` and
+``tests/cases/eco_trial/``, outside the build and CI, and run at commit
+4dc03c2.
+
 Release 2.2
 -----------
 

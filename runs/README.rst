@@ -409,3 +409,43 @@ the standard-cell area, or the utilization where only that was recorded.
      - not applicable
      - not applicable
      - unchanged
+   * - :doc:`bench-credits-1`
+     - the bench's credits phases on release 2.2's RTL and on release 2.3's: leg_credit_at_dispatch fails on release 2.2 (143 times as a run of their own, 140 at the end of same_key) and never on release 2.3; headers 15 with up to 21 legs one cycle behind their key
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+   * - :doc:`own-checks-9`
+     - every own check on release 2.3 passes, the spare inventory among them; idle 4.03% over the workload's traffic window
+     - no negative flat slack
+     - 0
+     - boundary hold >= 41.6 at FF
+     - not applicable
+     - not applicable
+     - unchanged
+   * - :doc:`risk_slice-signoff-10`
+     - release 2.0's slice at release 2.3: a first release run failed on mutants (83.3%), a second on its bench's 13 runs; the credits phases moved into same_key, then SIGNOFF PASS with the release bars, 29 checks, record 29 of 29
+     - +70.3 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0, drc passed
+     - 3,605 um2 of cells, unchanged
+   * - :doc:`mqr_top-signoff-9`
+     - release 2.3's top from RTL after one trial layout that missed setup by 74.9 ps, moved figures recorded, then SIGNOFF PASS with the release bars, 30 checks, record 30 of 30
+     - +39.2 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0, drc passed
+     - 4,446 um2 of cells, spares included
+   * - :doc:`drc-draws-6`
+     - DRC draws on release 2.3's new top, all pass: 749 of 1,440 windows (423 of 702 with logic) over five draws
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 on every draw
+     - unchanged

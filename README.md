@@ -13,66 +13,64 @@ stops quoting within three clock edges of its data phase.
 The design is built in ASAP7 at 966.8 MHz as two levels: the top `mqr_top` and
 four copies of the hardened partition `risk_slice`, with 26 SRAMs in all.
 
-![Routed top level of release 2.2, its spare-cell islands in red](runs/mqr_top_spares.png)
+![Routed top level of release 2.3, its spare-cell islands in red](runs/mqr_top_spares.png)
 
 Status
 ------
 
-Release 2.2 is the head (`doc/release.rst`). It repairs two faults of
-release 2.1's top: the first header beat left 16 to 19 cycles after the
-last leg when a slice's legs all wrote one bank, and a CONTROL write of 1
-let legs through up to the tenth clock edge after its data phase.
-The dispatcher now counts the work that each slice owes its grant and each
-of its banks, the port takes a leg only while that work fits, and fills and
-record accesses go only to a calm slice. A write of 1 sets HALT at the edge
-that ends its data phase and cancels a clear still on its way, while a
-write of 0 keeps the two edges that let a reset stop it (bench-repairs-2).
-The slices are release 2.0's. The top is laid out again from RTL by the
+Release 2.3 is the head (`doc/release.rst`). It repairs one fault of
+release 2.2's top: a leg taken by the port could find its slice without a
+leg credit at dispatch, when legs waited there for status slots or followed
+a leg of their key by one cycle, and the dispatcher's assertion
+`leg_credit_at_dispatch` failed on legal traffic. The dispatcher now keeps
+a reserve of leg credits for each slice and counts a leg one cycle behind
+its key as two grant cycles, and the bench's credits phases, at the end of
+its `same_key` run, fail on release 2.2's RTL and pass on release 2.3's
+(bench-credits-1). The
+slices are release 2.0's. The top is laid out again from RTL by the
 released scripts, and its LEF abstract is byte for byte release 1.1's, so
 ports, pins, pin order and outline are unchanged. Both levels have SIGNOFF
 PASS with the release bars and their moved figures recorded
-(risk_slice-signoff-9, mqr_top-signoff-8), and every own check passes
-(own-checks-8). Those release runs ran the bench of commit 8a57a19. The
-head's bench adds a phase for three mutants of the new logic, and the
-checks that run the bench passed again with it on the same layouts
-(bench-access-1). CI's `.ci/run` passed on a clean clone of commit
-2053224.
+(risk_slice-signoff-10, mqr_top-signoff-9), and every own check passes
+(own-checks-9). CI's `.ci/run` passed on a clean clone of commit
+db9b74b.
 
 The metal-only ECO trial (eco-metal-only-1, eco-metal-only-2) ran on
 release 2.0's top. Its scripts and patch stay in `eco/` and
 `tests/cases/eco_trial/`, outside the build and CI, and run at commit
 4dc03c2.
 
-The table is for release 2.2: the slice's layout is release 2.0's
-(risk_slice-signoff-9), and the top's is that of commit 041c31a.
+The table is for release 2.3: the slice's layout is release 2.0's
+(risk_slice-signoff-10), and the top's is that of commit eda5fb6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +70.3 ps, top +49.3 ps (sign-off, extracted); release 2.1: +70.3 and +50.4 ps | risk_slice-signoff-9; mqr_top-signoff-8 |
-| Hold at FF | slack >= 0 | slice +5.4 ps, top +3.8 ps (sign-off) | risk_slice-signoff-9; mqr_top-signoff-8 |
-| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack; boundary hold >= 47.1 ps at FF | own-checks-8 |
-| Slice port budgets against flat timing | every group within its budget | all within; leg requests 188.3 to 232.6 ps against 345 ps | own-checks-8 |
-| Skew across the hierarchy | <= 100 ps | 31.9 ps at SS, 32.4 ps at FF (clk) | own-checks-8 |
-| Sustained throughput | >= 0.85 legs a cycle | 0.890 | bench workload, in mqr_top-signoff-8 |
-| Decision latency | <= 12 cycles | 11 | bench latency, in mqr_top-signoff-8 |
-| Header latency, egress idle | <= 15 cycles | 13, contended messages included, 12 to 48 legs in one bank of one slice with fills and record accesses among them (release 2.1: 19 on the same bench) | bench latency, in mqr_top-signoff-8; bench-repairs-2 |
-| Halt bound | <= 3 clk edges after the data phase of a write of 1 | 2 (release 2.1: 10 on the same bench) | bench spec_cases, in mqr_top-signoff-8; bench-repairs-2 |
-| Halted acceptance | 2 in 3 cycles, as specified | 0.667 legs a cycle | bench rejects, in mqr_top-signoff-8 |
-| Record access, cut by fab_rst_n | old or new value, never other data | 88 cut writes in the ahb run pass | bench-repairs-1; mqr_top-signoff-8 |
+| Main clock, setup at SS with 5% OCV | 1.0343 ns, slack >= 0 | slice +70.3 ps, top +39.2 ps (sign-off, extracted); release 2.2: +70.3 and +49.3 ps | risk_slice-signoff-10; mqr_top-signoff-9 |
+| Hold at FF | slack >= 0 | slice +5.4 ps, top +4.9 ps (sign-off) | risk_slice-signoff-10; mqr_top-signoff-9 |
+| Flat setup and hold across both levels | slack >= 0 at every slice copy, both modes, SS and FF | no negative slack; boundary hold >= 41.6 ps at FF | own-checks-9 |
+| Slice port budgets against flat timing | every group within its budget | all within; leg requests 193.4 to 219.8 ps against 345 ps | own-checks-9 |
+| Skew across the hierarchy | <= 100 ps | 33.9 ps at SS, 37.1 ps at FF (clk) | own-checks-9 |
+| Sustained throughput | >= 0.85 legs a cycle | 0.893 in sign-off's bench, 0.885 in the project's simulator (release 2.2: 0.890 and 0.886) | bench workload, in mqr_top-signoff-9; bench-credits-1 |
+| Decision latency | <= 12 cycles | 11 | bench latency, in mqr_top-signoff-9 |
+| Header latency, egress idle | <= 15 cycles, and one more for each leg one cycle behind a leg of its key | 13, contended messages included, 12 to 48 legs in one bank of one slice with fills and record accesses among them; 15 with up to 21 such legs in the credits phases, 13 less them | bench latency and same_key, in mqr_top-signoff-9; bench-credits-1 |
+| Leg credit at dispatch | every leg taken finds its credit, as the plan states | no assertion failure in any run; release 2.2 failed 140 times in the same_key run | bench same_key, in mqr_top-signoff-9; bench-credits-1 |
+| Halt bound | <= 3 clk edges after the data phase of a write of 1 | 2 (release 2.1: 10 on the same bench) | bench spec_cases, in mqr_top-signoff-9; bench-repairs-2 |
+| Halted acceptance | 2 in 3 cycles, as specified | 0.667 legs a cycle | bench rejects, in mqr_top-signoff-9 |
+| Record access, cut by fab_rst_n | old or new value, never other data | 88 cut writes in the ahb run pass | bench-repairs-1; mqr_top-signoff-9 |
 | Record access, wait states | at most 17 under any traffic, as the interface specification gives | at most 13 in the bench (same_key) | bench-repairs-2; bench-access-1 |
-| Idle standard-cell power | <= 15% of workload | 3.21% (1.556 mW against 48.493 mW over the workload's traffic window, TT); release 2.1 3.31% | own-checks-8 |
-| Static IR drop | 3% (2.4% top + 0.6% slice) | top 1.13%, slice 0.49%, 1.62% in all | mqr_top-signoff-8; risk_slice-signoff-9; own-checks-8 |
-| SLVT share | <= 35% a level | slice 2.68%, top 5.49% | own-checks-8 |
-| Slice starting utilization | 52% | 51.9% | own-checks-8 |
-| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | own-checks-8 |
-| Channels between slices | <= 12 um | 10.2 um | own-checks-8 |
-| Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-9; mqr_top-signoff-8 |
-| Pins, pin order, outline | release 1.1's | top LEF abstract byte for byte release 1.1's, slice's release 2.0's | mqr_top-signoff-8; pins-2v0-1v1 |
-| Cells, synthesis | about 102,000 in all | slice 17,296, top 18,202, all levels 87,348 (sign-off's count) | risk_slice-signoff-9; mqr_top-signoff-8 |
-| Cells, placed | | slice 20,895, top 27,081, spares included | risk_slice-signoff-9; mqr_top-signoff-8 |
-| Spare cells | every register within 30 um of an island, >= 2% of cell area | slice 32 islands, 512 cells, 2.08%, farthest register 18.7 um; top 57 islands, 912 cells, 2.92%, 22.8 um | own-checks-8 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 90% | bench-access-1 |
-| DRC | no violation | 0 at both levels; slice on three draws (75 of 220 windows), top on five (747 of 1,440) | risk_slice-signoff-9; mqr_top-signoff-8; drc-draws-5 |
+| Idle standard-cell power | <= 15% of workload | 4.03% (1.967 mW against 48.864 mW over the workload's traffic window, TT); release 2.2 3.21% | own-checks-9 |
+| Static IR drop | 3% (2.4% top + 0.6% slice) | top 1.13%, slice 0.49%, 1.62% in all | mqr_top-signoff-9; risk_slice-signoff-10; own-checks-9 |
+| SLVT share | <= 35% a level | slice 2.68%, top 3.06% | own-checks-9 |
+| Slice starting utilization | 52% | 51.9% | own-checks-9 |
+| Top aspect | about 1.6:1 | 1.60 (473.4 x 295.9 um) | own-checks-9 |
+| Channels between slices | <= 12 um | 10.2 um | own-checks-9 |
+| Die area | slice <= 20,400 um2, top <= 140,500 um2 | 20,342.4 and 140,093.9 um2 | risk_slice-signoff-10; mqr_top-signoff-9 |
+| Pins, pin order, outline | release 1.1's | top LEF abstract byte for byte release 1.1's, slice's release 2.0's | mqr_top-signoff-9; pins-2v0-1v1 |
+| Cells, synthesis | about 102,000 in all | slice 17,296, top 18,213, all levels 87,359 (sign-off's count) | risk_slice-signoff-10; mqr_top-signoff-9 |
+| Cells, placed | | slice 20,895, top 27,916, spares included | risk_slice-signoff-10; own-checks-9 |
+| Spare cells | every register within 30 um of an island, >= 2% of cell area | slice 32 islands, 512 cells, 2.08%, farthest register 18.7 um; top 57 islands, 912 cells, 2.88%, 23.0 um | own-checks-9 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | slice 86.7% / 85%, top 93.3% / 90% | risk_slice-signoff-10; mqr_top-signoff-9 |
+| DRC | no violation | 0 at both levels; slice on three draws (75 of 220 windows), top on five (749 of 1,440) | risk_slice-signoff-10; mqr_top-signoff-9; drc-draws-6 |
 | WRITE_WINDOW | 3 to 6 | 6 | doc/plan.rst |
 
 Open:
@@ -81,11 +79,11 @@ Open:
   spacing of two cycles, cost the slice a cycle each. At the end of a
   message such a chain moves the header by a cycle for each leg after the
   first, so a chain of four adds three cycles. A registered `leg_ready`
-  cannot see the next key, and the bench's timed headers include no such
-  chain (`doc/interface.rst`, section Latency and throughput).
+  cannot see the next key (`doc/interface.rst`, section Latency and
+  throughput). The same_key run times 301 headers with such chains.
 - The header limit under contention rests on the dispatcher's rules, the
-  bench's cases and about 950 probe messages (bench-repairs-2), not on a
-  proof for every stream. The record-access bound of 17 wait states and a
+  bench's cases and, for release 2.2's rules, about 950 probe messages
+  (bench-repairs-2, bench-credits-1), not on a proof for every stream. The record-access bound of 17 wait states and a
   fill's wait of at most 23 cycles are derivations in the plan.
 - The slice's sign-off averages its power over the whole bench run; only
   the top's configuration has the workload's traffic window.
@@ -95,20 +93,30 @@ Open:
   4dc03c2. Spare mapping was last run on a real patch in eco-metal-only-1.
 - Sign-off's DRC deck runs on a drawn fifth of each die's 10 um windows.
   The slice's layout is release 2.0's, whose three draws checked 75 of
-  its 220 windows (69 of 107 with logic, drc-draws-3). Release 2.2's top
-  passed five draws, 747 of its 1,440 windows (415 of 692 with logic,
-  drc-draws-5). The windows that no draw reached have not been checked.
-- Slice mutants 13 and 18 survive again: release 2.2's dispatcher keeps
-  every slice's write window at three held entries or fewer, so no stream
-  through this top reaches the entries that they change (risk_slice-signoff-9).
-  Slice mutant 23 survives; the write window was proved unable to overflow
-  under it (window-proof-1). Top survivors 18, 23 and 95 are release 1.0's, and
-  106 is equivalent (bench-access-1). Two slice and two top
-  survivors are caught only by the bench probe, which sign-off's bench
-  cannot include.
+  its 220 windows (69 of 107 with logic, drc-draws-3). Release 2.3's top
+  passed five draws, 749 of its 1,440 windows (423 of 702 with logic,
+  drc-draws-6).
+  The windows that no draw reached have not been checked.
+- Top survivors 18, 24, 96 and 107 are the changes that release 2.2 numbered
+  18, 23, 95 and 106 (mqr_top-signoff-3, bench-access-1): 18 and 24 hold a
+  clock gate open and are caught only by the bench probe's idle check, which
+  sign-off's bench cannot include, and 96 and 107 are equivalent. Slice
+  survivors 13 and 18 change write-window entries that no stream through
+  this top reaches, 23 leaves the window unable to overflow
+  (window-proof-1), and 30, 90, 91 and 95 are as before
+  (risk_slice-signoff-10).
+- The bench catches release 2.2's credit fault through the dispatcher's
+  assertion alone; its header check of 15 cycles and one for each chained
+  leg passes on release 2.2 too (bench-credits-1).
+- Idle power rose from 3.21% to 4.03% of the workload's on the new top,
+  within the limit; the cause was not traced (own-checks-9).
+- The top's power figure was not recorded again: a power record on the
+  slice's record report left the slices out (28.48 mW), so the record keeps
+  release 2.2's 252.7 mW, and the release run's 253.0 mW was held to it
+  (mqr_top-signoff-9).
 - SRAM timing and power rest on the kit's typical-only SRAM model.
 
-Release 2.1 is commit 76a399e. Release 2.0 (commit 4dc03c2), 1.1 (commit
+Release 2.2 is commit c5ee6a1 and release 2.1 commit 76a399e. Release 2.0 (commit 4dc03c2), 1.1 (commit
 7294746) and 1.0 (commit 7025a70) are rebuilt from their release commits;
 `doc/release.rst` gives the commands and their verdicts.
 
@@ -117,8 +125,8 @@ RTL freeze
 
 The slice's RTL and the library's clock-gate and SRAM wrappers stay as
 locked. The top's RTL changed for the two repairs of release 2.1 and the
-two of release 2.2, each with its failing test in the bench
-(bench-repairs-1, bench-repairs-2). A later RTL change needs a
+two of release 2.2 and the one of release 2.3, each with its failing test
+in the bench (bench-repairs-1, bench-repairs-2, bench-credits-1). A later RTL change needs a
 reason from a report, a review or a failing test, recorded with the change.
 
 Layout
@@ -151,12 +159,13 @@ The test command, which CI runs:
     make ci
 
 It checks the locked limits, the design rules and every testbench run
-through sign-off on release 2.2, builds the slice through placement (with
+through sign-off on release 2.3, builds the slice through placement (with
 its spare islands) with its equivalence proof, layout check and early
 sign-off, and synthesizes the top for its early sign-off. The three parts
 share no file and run side by side. `.ci/run` from a clean clone with an
-empty HOME took 15.5 minutes at commit 2053224, with nothing else running,
-within the requirements' aim of 20 minutes.
+empty HOME took 20.6 minutes at commit db9b74b, beside the slice's release
+run on eight threads, over the requirements' aim of 20 minutes; at commit
+2053224, with nothing else running, it took 15.5.
 
 `make signoff` builds both levels from RTL, runs the slice's sign-off beside
 the top's layout, then the top's sign-off and the own checks;
