@@ -33,7 +33,7 @@ ports, pins, pin order and outline are unchanged. Both levels have SIGNOFF
 PASS with the release bars and their moved figures recorded
 (risk_slice-signoff-10, mqr_top-signoff-9), and every own check passes
 (own-checks-9). CI's `.ci/run` passed on a clean clone of commit
-db9b74b.
+be07a9b.
 
 The metal-only ECO trial (eco-metal-only-1, eco-metal-only-2) ran on
 release 2.0's top. Its scripts and patch stay in `eco/` and
@@ -163,9 +163,9 @@ through sign-off on release 2.3, builds the slice through placement (with
 its spare islands) with its equivalence proof, layout check and early
 sign-off, and synthesizes the top for its early sign-off. The three parts
 share no file and run side by side. `.ci/run` from a clean clone with an
-empty HOME took 20.6 minutes at commit db9b74b, beside the slice's release
-run on eight threads, over the requirements' aim of 20 minutes; at commit
-2053224, with nothing else running, it took 15.5.
+empty HOME took 22.2 minutes at commit be07a9b with nothing else running,
+over the requirements' aim of 20 minutes (15.5 at commit 2053224, before
+the credits phases lengthened the same_key run that every mutant reruns).
 
 `make signoff` builds both levels from RTL, runs the slice's sign-off beside
 the top's layout, then the top's sign-off and the own checks;
